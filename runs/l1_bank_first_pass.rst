@@ -213,42 +213,48 @@ ideas were tried and dropped:
 Bank figures
 ------------
 
+v4 is the same flow as v3 with the tree built for 50 ps of slew at SS, on the
+bank's current netlist (29,825 synthesised cells), placed again.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - v3
+     - v4
      - Target
    * - Setup WNS, SS / FF
-     - +16.5 / +158.6 ps
+     - +6.6 / +144.4 ps
      - 0
    * - Hold WNS, FF / SS
-     - +10.4 / +32.9 ps
+     - +10.1 / +24.3 ps
      - 0
    * - Router markers, wiring faults
      - 0, 0
      - 0
    * - Cells (without fill and taps), area
-     - 39,077, 6,887 um2
+     - 39,776, 6,951 um2
      -
    * - Design area with macros, utilisation
-     - 19,202 um2, 66%
+     - 19,266 um2, 66%
      -
    * - Hold buffers
-     - 409 um2, 5.9%
+     - 412 um2, 5.9%
      - under 7%
    * - SLVT share of cells
-     - 12.1%
+     - 10.2%
      - at most 25%
    * - Register latency at SS
-     - 247 to 292 ps
+     - 253 to 299 ps
      - at most 230 ps
    * - Register spread at SS
-     - 45 ps
+     - 46 ps
      - at most 60 ps
    * - Macro clock pins at SS
-     - 198 to 272 ps
+     - 197 to 282 ps
      - up to 30 ps ahead
+   * - Worst clock pin slew at TT (own extraction)
+     - 53 ps
+     - at most 60 ps
 
 
 Sign-off

@@ -7,7 +7,8 @@ hold_cells,l1_bank,route,-100.8,-51771.0,6.9,0,0,,"trial: HB hold cells freed; b
 leaf_chains_htree,l1_bank,route,-141.0,,-56.8,0,,,"trial: chains by leaf on the hand-laid H-tree; registers spread 249-456 ps at global route"
 v2,l1_bank,finish,19.2,0.0,10.2,0,0,19202,"gate copies, tree builder, macros on the register tree, chains by leaf; not equivalent: some macro clocks fed from below a clock gate"
 macros_ungated,l1_bank,route,-236.3,-1293.2,10.3,0,0,,"macros fed on the ungated tree; data macro address net left routing with 157 fF and 714 ps of wire"
-v3,l1_bank,finish,16.5,0.0,10.4,0,0,19202,"long nets buffered at 150 um; hold buffers 5.9% of cell area, SLVT 12.1%, register latency 247-292 ps at SS"
+v3,l1_bank,finish,16.5,0.0,10.4,0,0,19202,"long nets buffered at 150 um; hold buffers 5.9% of cell area, SLVT 12.1%, register latency 247-292 ps at SS; sign-off: clock slew 76 ps at TT on one pin, static drop 1.31%"
+v4,l1_bank,finish,6.6,0.0,10.1,0,0,19266,"tree built for 50 ps of slew at SS; worst clock pin 53 ps at TT; hold buffers 5.9%, SLVT 10.2%, register latency 253-299 ps at SS"
 place_no_guide,l1_bank,place,,,,,,,"trial: placer left to itself on earlier netlists; trial global route 6-8% of the area over capacity at the near channel mouths; tag read to tag write -30 to +20 ps"
 place_mirrored_row,l1_bank,place,,,,,,,"trial: near data macro row mirrored about x; placed as well, lost 100-300 ps at a trial global route, dropped"
 place_scan_en_timed,l1_bank,place,,,,,,,"trial: scan_en setup timed at 833 ps; up to 4.5 ns of TNS on scan-enable paths, setup cut"

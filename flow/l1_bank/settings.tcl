@@ -50,7 +50,7 @@ set CTS_GATE_FANOUT 24              ;# flops behind one gate copy
 set CTS_ROOT_CELL BUFx24_ASAP7_75t_SL
 set CTS_BUFFER_CELLS {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set CTS_MAX_SKEW 30                 ;# ps
-set CTS_MAX_SLEW 60                 ;# ps at the slow corner, about 45 at the typical
+set CTS_MAX_SLEW 50                 ;# ps at the slow corner; sign-off allows 60 at the typical
 set CTS_MACRO_CELL BUFx6f_ASAP7_75t_SL
 set SCAN_REORDER_TCL flow/l1_bank/scan_reorder.tcl
 # The data macros' address and write nets each reach macros across the bank;
