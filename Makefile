@@ -6,6 +6,7 @@ LEVELS := l1_bank highworth_l1
 include tools/tools.mk
 -include tools/equiv.mk
 -include model/murphi/model.mk
+include $(wildcard checks/*.mk)
 
 # SOURCES
 RTL := rtl/l1_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/bank/*.sv)) $(sort $(wildcard rtl/top/*.sv))

@@ -1,0 +1,280 @@
+Flat timing, clock and cell-mix checks
+======================================
+
+Sign-off times each level alone, and the top sees a bank only through the
+bank's timing view. Three checks of our own cover the targets that this
+leaves open: setup and hold timed flat across both levels, clock insertion
+delay and skew per partition and per macro, and the share of hold buffers and
+SLVT cells. Each check runs on the final files of the flow, writes a short
+report to ``build/checks/`` and fails on a miss that ``signoff/pending`` does
+not list. A missing input, a session that stops early, a time-out or a line
+that can't be read fails it too.
+
+.. list-table:: Make targets
+   :header-rows: 1
+
+   * - Target
+     - Check
+     - Report
+   * - ``check-flat-LEVEL``
+     - setup and hold, flat, at SS and FF in the ``func`` and ``shift`` modes
+     - ``flat_LEVEL.txt``
+   * - ``check-clock-LEVEL``
+     - insertion delay and skew at SS
+     - ``clock_LEVEL.txt``
+   * - ``check-cells-LEVEL``
+     - hold-buffer area and SLVT share
+     - ``cells_LEVEL.txt``
+   * - ``check-sta``
+     - all of the above at both levels (use ``make -k``)
+     -
+   * - ``check-sta-bad``
+     - each check on its bad case, which it must fail
+     - ``build/checks/cases/``
+
+``LEVEL`` is ``l1_bank`` or ``highworth_l1``. The scripts are in ``checks/``:
+a Python driver for each check and the timer sessions that it starts through
+``$(PNR)``. Each session's log, path reports and tables stay beside the report
+under ``build/checks/flat/``, ``clock/`` and ``cells/``.
+
+Flat timing
+-----------
+
+A session times one level at one corner in one mode, as sign-off does. It
+reads the kit's Liberty of that corner for all three threshold flavours and
+the macros' views, then the netlists, and links from the Verilog. At the top,
+``build/highworth_l1/6_final.v`` is linked with ``build/l1_bank/6_final.v``,
+so each of the eight bank instances is the bank's routed netlist, not its
+timing view. The check fails when the top does not link to exactly ``BANKS``
+copies of the bank.
+
+Parasitics come from the flow's extraction. The top's ``6_final.spef`` is read
+for the top, and the bank's ``6_final.spef`` once for each bank instance with
+``read_spef -path``. The finish stage extracts one SPEF with the platform's
+rules, and ASAP7 has only one set of RC rules, so both corners use the same
+wires. Sign-off does the same on this kit. What is left out is the spread of
+wire RC between corners, which no ASAP7 rule file gives. A loaded net without
+parasitics fails the check (item ``parasitics``); drivers with no load, such
+as the tag macros' unused outputs, are not counted.
+
+The constraints are the level's own SDC, read after ``clock_tree_built`` is
+set, with ``SIGNOFF_MODE`` giving the mode. Clocks are propagated. The top's
+SDC names no macro, because the top holds none, so the session puts the 10%
+derate of the banks' typical-only macro views on the macros inside the banks,
+as the bank's SDC does. Every figure that passes through a macro is therefore
+an estimate.
+
+Each of the four sessions gives setup WNS and TNS and hold WNS and TNS, and
+the ten worst paths of each kind in ``paths_CORNER_MODE.txt``. Setup and hold
+are judged at both corners in both modes. ``check_setup`` must be clean in
+every session (item ``constrained``). The bank alone is timed the same way,
+from its own SDC and SPEF, with its port budgets.
+
+Clock insertion delay and skew
+------------------------------
+
+One flat session at SS in the ``func`` mode writes the early and late arrival
+of the rising edge at every register clock pin and every macro clock pin,
+derates included. The macros' write clocks have no clock-to-output arc, so
+they are taken from the macros' Liberty. Arrivals count from the ``clk`` port
+and include its driving cell.
+
+The budgets are those of the *Highworth-L1 design specification*, section
+Clock plan, which are the statement of work's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Measure
+     - Limit
+   * - ``insertion``
+     - latest late arrival at any register or macro clock pin
+     - 640 ps
+   * - ``skew``
+     - spread of the late arrivals in each partition: every bank instance with
+       its macros, and the top's own registers
+     - 60 ps
+   * - ``skew_across``
+     - spread of the late arrivals over the whole block (top only)
+     - 120 ps
+   * - ``reached``
+     - clock pins that the clock does not reach
+     - none
+
+The specification reads both at SS with the 5% late derate, so the skew is
+taken from late arrivals. The report also gives the earliest early arrival,
+the spread of the registers alone, and how far each macro is ahead of the
+mean of its partition's registers, which the clock plan allows up to 30 ps.
+At the top it
+lists each bank's clock pin against the specification's split of 320 ps to
+the latest bank pin and 230 ps inside the bank, both before derate, and the
+spread of the eight bank pins against 20 ps. The split is reported, not
+judged, since only the sum is a requirement.
+
+Hold buffers and SLVT cells
+---------------------------
+
+The check reads the level's ``6_final.odb`` and counts standard cells as the
+finish stage does: cells of class ``CORE``, so no bank, macro, fill, tap or
+tie cell. Hold buffers are the instances named as ``HOLD_BUFFER_NAMES`` in the
+level's settings (``hold*``, the names that hold repair gives its buffers).
+Where a level's settings have no such entry, the check uses ``hold*`` and says
+so.
+
+- ``hold``: the hold buffers' area must stay under 7% of the cell area.
+- ``slvt``: SLVT cells (master names ending in ``_SL``) must be at most 25% of
+  the cells.
+
+At the top the banks are blocks, so each level counts its own cells only.
+
+Open items
+----------
+
+A miss fails the check unless ``signoff/pending`` lists its key, with its
+figure and run. The keys are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Keys
+   * - Flat timing
+     - ``flat/LEVEL/CORNER/MODE/setup``, ``flat/LEVEL/CORNER/MODE/hold``
+       (corner ``ss`` or ``ff``, mode ``func`` or ``shift``),
+       ``flat/LEVEL/parasitics``, ``flat/LEVEL/constrained``
+   * - Clock
+     - ``clock/LEVEL/insertion``, ``clock/LEVEL/skew``,
+       ``clock/highworth_l1/skew_across``, ``clock/LEVEL/reached``
+   * - Cell mix
+     - ``cells/LEVEL/hold``, ``cells/LEVEL/slvt``
+
+A listed key is reported as ``OPEN`` with its reason, and a listed key that
+passes is noted, so that its entry can be removed. A check that can't run
+fails whatever the list says.
+
+Results
+-------
+
+The bank was routed and extracted by the flow (finish stage of the current
+settings, 38,803 cells). The top has no routed database yet, so its three
+checks stop with a missing input (``build/highworth_l1/6_final.v``,
+``6_final.spef`` and ``6_final.odb``).
+
+.. list-table:: Bank, flat, with its port budgets
+   :header-rows: 1
+
+   * - Corner, mode
+     - Setup WNS / TNS
+     - Hold WNS / TNS
+   * - SS, ``func``
+     - +23.3 / 0 ps
+     - +26.4 / 0 ps
+   * - SS, ``shift``
+     - +7,640.7 / 0 ps
+     - +26.4 / 0 ps
+   * - FF, ``func``
+     - +125.8 / 0 ps
+     - +10.1 / 0 ps
+   * - FF, ``shift``
+     - +7,742.8 / 0 ps
+     - +10.1 / 0 ps
+
+Every loaded net had parasitics and ``check_setup`` was clean. The worst setup
+path at SS runs from tag macro way 0 to the stage-1 partial-word register, and
+the worst hold path at FF between two words of the response queue. Each
+session took 3 to 4 s.
+
+.. list-table:: Bank clock at SS, late derate
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Limit
+   * - Latest arrival (``u_fill_queue.in_data[332]``)
+     - 298.1 ps
+     - 640 ps
+   * - Spread, registers and macros
+     - 95.1 ps (203.0 to 298.1 ps)
+     - 60 ps
+   * - Spread, registers alone
+     - 51.8 ps
+     -
+   * - Earliest arrival, early derate
+     - 174.5 ps (tag macro way 3)
+     -
+
+The skew misses because of one macro. Both clock pins of tag macro way 3
+arrive at 203.0 ps, 61.6 ps ahead of the mean of the bank's registers, against
+the 30 ps that the clock plan allows. The other eleven macros lie between
+15.9 ps behind and 7.9 ps ahead of it. Without way 3 the bank's spread would
+be about 52 ps. The bank's latency from its ``clk`` port, about 298 ps with
+the port driver and the derate, is over the specification's 230 ps share, as
+the first-pass record already notes. That share is not judged here.
+
+.. list-table:: Bank cell mix
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Limit
+   * - Standard cells, area
+     - 38,803, 6,879.9 um2
+     -
+   * - Hold buffers
+     - 4,409, 390.3 um2, 5.67% of the cell area
+     - under 7%
+   * - SLVT cells
+     - 4,362, 11.24%
+     - at most 25%
+
+These agree with the finish stage's own count in its log.
+
+On the placed top (``3_place.odb``, before the tree and hold repair), the cell
+check counts 193,234 cells of which 33.1% are SLVT, over the 25% limit. The
+tree, the repairs and the hold buffers will change that mix, so the figure
+only shows where the top stands before them.
+
+Bad cases
+---------
+
+``check-sta-bad`` runs ``tests/cases/check_sta_bad.sh``, which requires each
+check to fail on exactly the items that its case breaks and to stop on a
+missing netlist. The cases are a few cells each:
+
+- ``sta_bad_top.v`` with two copies of ``sta_bad_block.v``, their SPEF files
+  and ``sta_bad.sdc``. A 300 fF net between the top's launch flop and both
+  blocks misses setup at SS in ``func``. Inside each block the second flop's
+  clock passes a buffer that drives 60 fF, which misses hold at both corners
+  in both modes and spreads the block's clock by 189 to 276 ps. The second
+  block's clock passes another buffer with 200 fF at the top, so its latest
+  pin arrives at 863 ps. Flat timing fails its five setup and hold items, and
+  the clock check fails ``insertion``, ``skew`` and ``skew_across``.
+- ``sta_bad_cells.v`` with five standard cells, three of them SLVT and two
+  named as hold buffers, plus a tap and a filler that must not count. Its
+  database is written by ``sta_bad_cells.tcl``. The cell check finds 25.6%
+  hold-buffer area and 60% SLVT and fails both items.
+- The flat check given a netlist that does not exist must stop with a
+  missing input.
+
+All three checks failed as expected, and the missing netlist stopped the
+flat check with exit status 2.
+
+Not checked
+-----------
+
+- The top, which is not routed. To develop the scripts, the flat session
+  was tried on the placed top, with a netlist written from ``3_place.odb``
+  and parasitics estimated from the placement, outside the flow. It linked
+  and timed in 40 s with a peak of 3.1 GB, but then kept one bank copy,
+  because the link dropped the module hierarchy. The link now keeps it, and
+  the bad case holds the copy count. The session after that fix waited for a
+  memory slot and did not run, so no flat figure of the top exists yet.
+- In that netlist the nets of the eight ``scan_out`` ports were renamed
+  (``net_scan_out_0_`` and so on), while the SPEF kept ``scan_out[0]``, and
+  the timer could not join those nets' parasitics. If the finish stage of the
+  top writes its netlist the same way, the ``parasitics`` item will fail on
+  these eight nets until the nets are renamed before both files are written.
+- Corner-specific wire RC, which the kit does not give.
+- Paths through the macros rest on their typical-only views with a 10%
+  derate, so those slacks and the macros' clock-to-output are estimates.
