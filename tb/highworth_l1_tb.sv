@@ -1434,6 +1434,20 @@ module highworth_l1_tb;
       fabric.hold_fills = 1'b0;
       wait_idle(1000, "response congestion");
     end
+
+    // Fills for bank 7 while hits from every bank hold its lane. Bank 7 sits
+    // behind the east group register, so it gets the smallest share of the
+    // lane, and its fills find the response queue full.
+    context_note = "response congestion on one bank";
+    fabric.hold_fills = 1'b1;
+    for (int index = 0; index < 16; index++)
+      void'(load(0, line(7, index, 32'hF20)));
+    wait_reads(16, 400, "misses of bank 7");
+    for (int index = 0; index < 240; index++)
+      void'(load(0, line(index % 8, 60 + (index / 8) % 4, 32'hF00)));
+    tick(8);
+    fabric.hold_fills = 1'b0;
+    wait_idle(1500, "response congestion on one bank");
     fabric.latency_min = 2;
     fabric.latency_max = 24;
 
@@ -1539,6 +1553,18 @@ module highworth_l1_tb;
     void'(load(0, warmed[6]));
     void'(load(1, warmed[7]));
     wait_idle(400, "loads after the stalled write");
+
+    // Reset in test mode, where rst_n reaches the logic without the synchroniser
+    context_note = "reset in test mode";
+    test_mode = 1'b1;
+    reset_assert();
+    reset_release(8);
+    void'(load(0, warmed[8]));
+    void'(load(1, warmed[9]));
+    wait_ready(400);
+    wait_idle(400, "loads after a reset in test mode");
+    test_mode = 1'b0;
+    tick(4);
     context_note = "";
   endtask
 
@@ -1653,6 +1679,50 @@ module highworth_l1_tb;
       for (int index = 0; index < 4; index++)
         void'(load(index % 2, line(bank, set_index, 32'h0A00 + 16 * index)));
     wait_idle(800, "loads after injection");
+    context_note = "";
+  endtask
+
+  // EVERY BIT OF THE TAG WORD
+  // The first injected bit steps through all 64 bits of the word, each on
+  // all four ways of its own set. Bits 0 to 46 give a single error, which
+  // keeps every line and counts only as corrected. Bits 47 to 63 are unused
+  // and must change nothing.
+  task automatic test_ecc_bits();
+    logic [47:0] lines [4];
+    int bank;
+    int set_index;
+    int reads;
+    logic [63:0] counts;
+    ecc_count_known = 1'b0;
+
+    for (int bit_a = 0; bit_a < 64; bit_a++) begin
+      context_note = $sformatf("single error in tag bit %0d", bit_a);
+      bank = bit_a % 8;
+      set_index = 20 + bit_a / 8;
+      void'(config_write(0, REG_ECC_INJECT, inject_value(bank, set_index, 4'hF, bit_a, 0, 1'b0)));
+      wait_idle(100, "enable injection");
+      for (int way = 0; way < 4; way++) begin
+        lines[way] = line(bank, set_index, 32'h1000 + way);
+        void'(load(way % 2, lines[way]));
+      end
+      wait_idle(400, "fill every way");
+      reads = fabric.reads_accepted;
+      for (int way = 0; way < 4; way++)
+        void'(load(1 - way % 2, lines[way]));
+      wait_idle(400, "loads past the flipped bit");
+      expect_reads(reads, 0, "a single tag error is corrected, so every line still hits");
+      void'(config_read(0, REG_ECC_COUNT));
+      wait_idle(100, "ECC_COUNT");
+      counts = last_data[0][63:0];
+      if (bit_a <= 46 && (counts[31:0] == 0 || counts[63:32] != 0))
+        fail($sformatf("ECC_COUNT %016h, expected single errors only", counts));
+      if (bit_a > 46 && counts != 0)
+        fail($sformatf("ECC_COUNT %016h, but an unused bit must have no effect", counts));
+      void'(config_write(0, REG_ECC_COUNT, 64'd0));
+      wait_idle(100, "clear ECC_COUNT");
+    end
+    void'(config_write(0, REG_ECC_INJECT, 64'd0));
+    wait_idle(100, "disable injection");
     context_note = "";
   endtask
 
@@ -2165,6 +2235,23 @@ module highworth_l1_tb;
       sweep_round(1, index, 0, "the fifth line of an odd set must evict way 0");
     void'(acquire(0, AGENT));
     wait_idle(400, "acquire after the sweep");
+
+    // Bits 1 and 2 set, so the even sets must evict way 3 and the odd sets way 1
+    context_note = "pseudo-LRU bits 1 and 2 of every set";
+    for (int index = 5; index < 9; index++)
+      sweep_round(-1, index, 64 * 8, "fill every way again");
+    sweep_round(0, 7, 0, "hits on way 2 of the even sets");
+    sweep_round(0, 5, 0, "hits on way 0 of the even sets");
+    sweep_round(1, 5, 0, "hits on way 0 of the odd sets");
+    sweep_round(1, 8, 0, "hits on way 3 of the odd sets");
+    sweep_round(-1, 9, 64 * 8, "fifth line of every set");
+    for (int index = 5; index < 8; index++)
+      sweep_round(0, index, 0, "the fifth line of an even set must evict way 3");
+    for (int index = 5; index < 9; index++)
+      if (index != 6)
+        sweep_round(1, index, 0, "the fifth line of an odd set must evict way 1");
+    void'(acquire(0, AGENT));
+    wait_idle(400, "acquire after the second sweep");
     context_note = "";
   endtask
 
@@ -2347,6 +2434,7 @@ module highworth_l1_tb;
       "backpressure": test_backpressure();
       "reset": test_reset();
       "ecc": begin
+        test_ecc_bits();
         test_ecc();
         test_ecc_fills();
         test_ecc_stores();
