@@ -45,10 +45,34 @@ module fill_buffer
   logic                             initial_credits_sent;
   logic                             initial_credits;
   logic                             credit_out;
+  logic                             beat_valid;
+  logic [7:0]                       beat_id;
+  logic                             beat_error;
+  logic [DATA_BITS-1:0]             beat_data;
+
+  // BEAT REGISTER
+  // The fabric's 450 ps input budget leaves too little of the cycle for the
+  // slot select and the enables of eight wide slots, so each beat is taken
+  // into this register at the port and written into its slot one cycle
+  // later. Its fields are loaded in every cycle, without a clock gate, so
+  // that no enable waits for the late port. A beat here holds a credit like
+  // one in a slot, so a slot is always free for it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= fab_fill_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_id <= fab_fill_id;
+    beat_error <= fab_fill_error;
+    beat_data <= fab_fill_data;
+  end
 
   // SLOT WRITE
-  // The beat goes straight from the port into the lowest free slot. The
-  // fabric's credit guarantees that one is free.
+  // The beat goes from its register into the lowest free slot.
   always_comb begin
     slot_free = '0;
     for (int i = FILL_SLOTS - 1; i >= 0; i--) begin
@@ -59,7 +83,7 @@ module fill_buffer
     end
   end
 
-  assign slot_write = slot_free & {FILL_SLOTS{fab_fill_valid}};
+  assign slot_write = slot_free & {FILL_SLOTS{beat_valid}};
 
   for (genvar i = 0; i < FILL_SLOTS; i++) begin : slot
     data_register #(
@@ -68,7 +92,7 @@ module fill_buffer
       .clk(clk),
       .scan_en(scan_en),
       .enable(slot_write[i]),
-      .d({fab_fill_id, fab_fill_error, fab_fill_data}),
+      .d({beat_id, beat_error, beat_data}),
       .q(slot_data[i])
     );
 

@@ -659,13 +659,20 @@ module highworth_l1
 
   // FABRIC REQUEST LANE
   // The lane runs from column 0 through column 1 into the west group
-  // register, then through columns 2 and 3 to the east strip, where the
-  // fabric fields are formed in front of the fabric output register.
+  // register, whose output crosses to a relay buffer at the east end. From
+  // there it runs through columns 2 and 3 to the east strip, where the fabric
+  // fields are formed in front of the fabric output register.
+  localparam int RELAY_DEPTH = 3;
   logic [3:0]                            west_group_source_valid;
   logic [3:0]                            west_group_take;
   logic                                  west_group_valid;
   logic [FABRIC_LANE_BITS-1:0]           west_group_data;
-  logic [FABRIC_LANE_BITS-1:0]           west_group_lane;
+  logic                                  relay_push;
+  logic [1:0]                            relay_credits;    // free relay entries, seen from the west group
+  logic                                  relay_credit;
+  logic                                  relay_valid;
+  logic [FABRIC_LANE_BITS-1:0]           relay_head;
+  logic [FABRIC_LANE_BITS-1:0]           relay_lane;
   logic [4:0]                            east_merge_source_valid;
   logic [4:0]                            east_merge_take;
   logic [PACKET_BITS-1:0]                packet;
@@ -691,9 +698,42 @@ module highworth_l1
     .source_valid(west_group_source_valid),
     .source_take(west_group_take),
     .lane_data(fabric_lane[1]),
-    .out_take(east_merge_take[0]),
+    .out_take(relay_push),
     .out_valid(west_group_valid),
     .out_data(west_group_data)
+  );
+
+  // RELAY
+  // The east merge's take would otherwise cross the segment from the east
+  // strip to the west group and back in one cycle. The west group instead
+  // sends on credits for the relay's entries, so no path between the two
+  // crosses the segment more than once. Three entries cover the credit loop
+  // of three cycles, so the lane keeps one transfer per cycle.
+  assign relay_push = west_group_valid && (relay_credits != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!column_rst_n[1]) begin
+      relay_credits <= 2'(RELAY_DEPTH);
+    end else if (relay_push && !relay_credit) begin
+      relay_credits <= relay_credits - 1'b1;
+    end else if (relay_credit && !relay_push) begin
+      relay_credits <= relay_credits + 1'b1;
+    end
+  end
+
+  credit_buffer #(
+    .WIDTH(FABRIC_LANE_BITS),
+    .DEPTH(RELAY_DEPTH)
+  ) u_fabric_relay (
+    .clk(clk),
+    .rst_n(column_rst_n[3]),
+    .scan_en(scan_en),
+    .push(relay_push),
+    .push_data(west_group_data),
+    .pop(east_merge_take[0]),
+    .head_valid(relay_valid),
+    .head_data(relay_head),
+    .credit(relay_credit)
   );
 
   // east segment
@@ -703,15 +743,15 @@ module highworth_l1
   ) u_fabric_group_link (
     .lane_in('0),
     .take(east_merge_take[0]),
-    .source_data(west_group_data),
-    .lane_out(west_group_lane)
+    .source_data(relay_head),
+    .lane_out(relay_lane)
   );
 
-  assign fabric_into[2] = west_group_lane;
+  assign fabric_into[2] = relay_lane;
   assign fabric_into[3] = fabric_lane[2];
 
-  // east merge sources 0 to 4: west group, banks 2, 6, 3, 7
-  assign east_merge_source_valid[0] = west_group_valid;
+  // east merge sources 0 to 4: relay, banks 2, 6, 3, 7
+  assign east_merge_source_valid[0] = relay_valid;
   for (genvar i = 0; i < 4; i++) begin : east_merge_source
     localparam int B = 2 + (i / 2) + COLUMNS * (i % 2);
     assign east_merge_source_valid[i + 1] = fabric_head_valid[B];

@@ -31,12 +31,14 @@ module request_station
 );
 
   localparam int WIDTH = 2 + TAG_BITS + 2 + LINE_BITS + SET_BITS + 1 + DATA_BITS + MASK_BITS;
+  localparam int SLICE_BITS = 64;
+  localparam int SLICES = (WIDTH + SLICE_BITS - 1) / SLICE_BITS;
 
-  logic [1:0][WIDTH-1:0] port_bus;
-  logic [1:0][WIDTH-1:0] held_bus;
-  logic [1:0][WIDTH-1:0] bank_bus;
-  logic [1:0]            grant_valid;
-  logic [1:0]            grant_port;
+  logic [1:0][WIDTH-1:0]  port_bus;
+  logic [1:0][WIDTH-1:0]  held_bus;
+  logic [1:0][WIDTH-1:0]  bank_bus;
+  logic [1:0]             grant_valid;
+  logic [1:0][SLICES-1:0] grant_port;   // one copy per slice of the port select
 
   // PORT REGISTERS
   for (genvar p = 0; p < 2; p++) begin : port
@@ -58,21 +60,30 @@ module request_station
   end
 
   // GRANTS
+  // The port select of a bank is 627 bits wide and the bank registers it at
+  // its edge, so each 64-bit slice takes its own copy of the grant's port,
+  // which is placed among that slice's selects.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_valid <= '0;
       grant_port <= '0;
     end else begin
       grant_valid <= issue_valid;
-      grant_port <= issue_port;
+      for (int r = 0; r < 2; r++) begin
+        grant_port[r] <= {SLICES{issue_port[r]}};
+      end
     end
   end
 
   // PORT SELECT
   for (genvar r = 0; r < 2; r++) begin : row
-    assign bank_bus[r] = grant_port[r] ? held_bus[1] : held_bus[0];
+    always_comb begin
+      for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+        bank_bus[r][bit_index] = grant_port[r][bit_index / SLICE_BITS] ? held_bus[1][bit_index] : held_bus[0][bit_index];
+      end
+    end
     assign req_valid[r] = grant_valid[r];
-    assign req_port[r] = grant_port[r];
+    assign req_port[r] = grant_port[r][0];
     assign {req_op[r], req_tag[r], req_scope[r], req_line[r], req_set[r], req_sector[r],
             req_data[r], req_mask[r]} = bank_bus[r];
   end

@@ -42,9 +42,14 @@ module select_register #(
   assign load = !skid_valid && (source_valid != '0);
 
   // MAIN AND SKID ENTRIES
+  // out_take can come late, from a port or a far column, and the gates of
+  // these entries see the clock before their flops. The main entry therefore
+  // loads whenever it is free, and the skid entry whenever a source is taken
+  // while the main entry holds one, taken or not. The skid's contents count
+  // only once skid_valid is set.
   assign main_free = !out_valid || out_take;
-  assign main_enable = main_free && (skid_valid || load);
-  assign skid_enable = !main_free && load;
+  assign main_enable = main_free;
+  assign skid_enable = out_valid && load;
   assign main_next = skid_valid ? skid_data : lane_data;
 
   data_register #(
