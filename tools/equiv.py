@@ -161,6 +161,73 @@ def reconnect_bank_scan_inputs(text):
     return text, mended
 
 
+# CLOCK-GATE COPIES
+BUFFER = re.compile(r"BUFx\w+_ASAP7_75t_\w+$")
+CLOCK_GATE = re.compile(r"ICGx\w+_ASAP7_75t_\w+$")
+COPY = re.compile(r"^(.*)_copy\d+$")
+
+
+def merge_gate_copies(text, level):
+    """Folds every copy of a clock gate back into the gate that it was copied from.
+
+    The clock tree splits each gate into copies of a few flops each. Every copy
+    powers up with a latch state of its own, so the checker finds no relation
+    between the registers within its budget. A copy is folded only when its
+    ENA, SE and CLK reach the same nets as the original's through buffers
+    alone, which makes the two outputs equal. Its loads then move to the
+    original's output, and the copy is dropped.
+    """
+    cells = list(instances(text))
+    driver = {pins["Y"]: pins["A"] for cell, name, pins, span in cells
+              if BUFFER.match(cell) and "A" in pins and "Y" in pins}
+
+    def source(net):
+        seen = set()
+        while net in driver and net not in seen:
+            seen.add(net)
+            net = driver[net]
+        return net
+
+    gates = {name.strip(): (pins, span) for cell, name, pins, span in cells if CLOCK_GATE.match(cell)}
+    moved = {}
+    dropped = []
+    for name, (pins, span) in gates.items():
+        copied_from = COPY.match(name)
+        if not copied_from:
+            continue
+        original = copied_from.group(1)
+        if original not in gates:
+            fail(f"the netlist of {level} has the clock-gate copy {name} but no gate {original}")
+        original_pins = gates[original][0]
+        for pin in ("ENA", "SE", "CLK", "GCLK"):
+            if pin not in pins or pin not in original_pins:
+                fail(f"clock gate {name} or {original} has no pin {pin}")
+        for pin in ("ENA", "SE", "CLK"):
+            if source(pins[pin]) != source(original_pins[pin]):
+                fail(f"clock-gate copy {name} takes {pin} from {source(pins[pin])}, "
+                     f"and {original} from {source(original_pins[pin])}")
+        moved[pins["GCLK"]] = original_pins["GCLK"]
+        dropped.append(span)
+
+    pieces = []
+    last = 0
+    for start, end in sorted(dropped):
+        pieces.append(text[last:start])
+        last = end + 1
+    pieces.append(text[last:])
+
+    def reconnect(match):
+        net = match.group(2).strip()
+        if net not in moved:
+            return match.group(0)
+        target = moved[net]
+        # An escaped name ends at white space.
+        ending = " " if target.startswith("\\") else ""
+        return f".{match.group(1)}({target}{ending})"
+
+    return PIN.sub(reconnect, "".join(pieces)), len(dropped)
+
+
 # BAD INPUT
 def make_faulty(text, level):
     """Turns one AND2 that feeds a flop's D pin into an OR2 of the same drive."""
@@ -285,6 +352,9 @@ def main():
     say(f"{level}: netlist from {source}")
     text = write_netlist(source, work).read_text()
     text = drop_scan_outputs(text, level)
+    text, folded = merge_gate_copies(text, level)
+    if folded:
+        say(f"{folded} clock-gate copies folded into their gates")
     if boxes:
         text, mended = reconnect_bank_scan_inputs(text)
         say(f"{mended} bank scan inputs fed from scan_in again")
