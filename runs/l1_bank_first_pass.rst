@@ -67,6 +67,13 @@ typical-only views are estimates.
      - 0
      - 412 um2, 5.9%
      - 253 to 299 ps
+   * - v5, tag macros under strap pairs
+     - sign-off
+     - +23.3 / 0 ps
+     - +10.1 ps (+26.4 at SS)
+     - 0
+     - 390 um2, 5.7%
+     - up to 298 ps
 
 
 Clock tree
@@ -342,3 +349,229 @@ answer:
 It could not pair 537 registers, the 47 clock gates among them, after the
 gate copies. Sign-off's own rtl and equiv checks proved the same netlist
 against the RTL and the synthesised netlist.
+
+
+Static drop at the tag macros
+-----------------------------
+
+The ir check failed on v3 and again on v4 at the tag macro of way 2:
+
+.. code-block:: text
+
+   FAIL  ir           fail drop/VDD: 1.3131 % (at most 1), 9.19 mV at u_tag_array.g_way[2].u_ram.u_macro (91.012, 72.48)
+   FAIL  ir           fail drop/VSS: 1.1646 % (at most 1), 8.15 mV at u_tag_array.g_way[2].u_ram.u_macro (91.012, 72.48)
+
+Each tag macro draws 7.6 mW in the power check (6.6 mW of Liberty clock
+energy and the limits' 1.0 mW), about 10.8 mA, through 18 M4 bars on each
+net. The solver joins the macro to the middle of every bar, and a bar takes
+current only through the V4 via where a strap of its own net crosses it. The
+M5 straps are the bank's pins and are fed over their whole length, so they
+drop nothing. The whole drop lies in the via and in the M4 between the via
+and the middle of the bar. The current file of the check shows it on every
+bar of way 2:
+
+.. code-block:: text
+
+   M4,92.8560,73.2480,M5,92.8560,73.2480,6.025e-04
+   M4,91.0120,73.2480,M4,92.8560,73.2480,6.025e-04
+
+Way 2 stood with its nearest VDD strap 1.84 um and its nearest VSS strap
+1.65 um east of its middle. Each bar carried 0.60 mA through about 9.4 ohm of
+96 nm M4 and 5.9 ohm of via, which gives 5.6 mV and 3.6 mV. Ways 0 and 1
+happened to stand with a strap pair within 0.12 um of their middle, and read
+3.6 mV, almost all of it in the via. The data macros read under 1 mV.
+
+The fix is in the floorplan. Each tag macro is moved from the edge of the
+control column towards the logic until a VSS and VDD strap pair stands over
+its middle, to within 0.02 um on the 0.432 um placement grid. Ways 2 and 3
+moved 4.75 um west, from x 86.832 to 82.080 um, and ways 0 and 1 kept their
+place. Straps, supply pins and the abstract are as in v4 (the LEF is
+identical), so the top's grid needs no change. The other remedies would have
+changed the pins that the top stacks onto (denser or wider M5 straps), and M4
+over a tag macro lies inside its obstruction.
+
+.. list-table:: Static drop, v4 against v5
+   :header-rows: 1
+
+   * - Figure
+     - v4
+     - v5
+   * - VDD, worst
+     - 1.31% (9.19 mV), tag way 2
+     - 0.56% (3.92 mV), ``clock_macro_12``
+   * - VSS, worst
+     - 1.16% (8.15 mV), tag way 2
+     - 0.57% (4.01 mV), ``clkbuf_leaf_42_clk``
+   * - Tag way 2, VDD / VSS
+     - 9.19 / 8.15 mV
+     - 3.56 / 3.37 mV
+   * - Power in the check
+     - 87.8 mW
+     - 87.6 mW
+
+The worst points are now clock buffers near the east tag macros, with 0.43%
+of margin. The figures of v5 are from
+``signoff run --only ir,grid -D build=...`` on the trial folder, whose layout
+is identical to the one in ``build/l1_bank`` (same DEF). That run took 39
+minutes, most of it in the VDD solve.
+
+Moving the tags changed the placement. The rest of the flow is unchanged:
+
+.. list-table:: Flow figures, v4 against v5
+   :header-rows: 1
+
+   * - Item
+     - v4
+     - v5
+   * - Setup WNS, SS / FF
+     - +6.6 / +144.4 ps
+     - +23.3 / +128.7 ps
+   * - Hold WNS, FF / SS
+     - +10.1 / +24.3 ps
+     - +10.1 / +26.4 ps
+   * - Router markers, wiring faults
+     - 0, 0
+     - 0, 0
+   * - Cells (without fill and taps), area
+     - 39,776, 6,951 um2
+     - 38,803, 6,880 um2
+   * - Design area with macros, utilisation
+     - 19,266 um2, 66%
+     - 19,207 um2, 66%
+   * - Hold buffers
+     - 412 um2, 5.9%
+     - 390 um2, 5.7%
+   * - SLVT share of cells
+     - 10.2%
+     - 11.2%
+   * - Tree at CTS, latency and skew at SS
+     - not recorded
+     - 247 to 283 ps, 35.5 ps, slew 50.0 ps
+
+The views are now timed on the finish stage's extraction. Each corner's
+session reads ``6_final.spef`` and then the view SDC a second time, so that
+the port budgets count from the mean arrival of the extracted tree. Before,
+the views were timed on wires estimated from the placement. The LEF is
+unchanged. As an example, ``rsp_valid`` at the smallest load and slew gives
+clock-to-output of 369 ps at SS and 225 ps at FF, against 408 ps and 250 ps
+in the v4 views, whose layout differed as well.
+
+
+Equivalence of the routed bank
+-------------------------------
+
+The equivalence step proved the placed netlist in 19 s but gave no answer on
+the routed one within 1,200 s. The checker counts 10,598 registers in the
+reference and 11,075 in the routed netlist. The extra 477 are the clock-gate
+copies of the tree, each a latch that powers up on its own. The step compares
+one way, each power-up of the netlist against some power-up of the RTL, and
+copies of one gate that start apart give states that the RTL has no match
+for, so the search for a relation between the registers ran out:
+
+.. code-block:: text
+
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search reached the end of its wall budget;
+   no-proof no relation between the registers was found
+
+Settings of the checker, each with a 600 s budget on the v5 netlist, did not
+settle it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Result
+   * - clock gates read as enables
+     - no answer in 600 s
+   * - two clock ticks unseen after power-up
+     - no answer in 600 s
+   * - registers paired by name, gate copies allowed
+     - no answer after 180 s: the reference names most flops by number, so
+       533 registers found no partner
+   * - reset held for two cycles
+     - no answer in 600 s
+   * - reset, with registers that it leaves unset chosen after it
+     - stopped at 300 s
+
+The step now writes the netlist for the checker with every gate copy folded
+back into the gate that it was copied from. A copy is folded only when its
+ENA, SE and CLK reach the same nets as the original's through buffers alone,
+and the step fails otherwise. On v5 all 477 copies of the 47 gates qualified:
+
+.. code-block:: text
+
+   equiv: 477 clock-gate copies folded into their gates
+   equiv: PASS: l1_bank 6_final.v: equivalent (EQUIVALENT), 22 s on 4 threads
+
+The faulty copy (one AND2 turned into an OR2) is still found unequal, in
+94 s. A copy of the netlist in which one gate copy takes its enable from
+another net stops the step:
+
+.. code-block:: text
+
+   equiv: FAIL: clock-gate copy \u_fill_tracker.g_entry[5].u_gate.u_icg_copy1 takes ENA from _20000_, and \u_fill_tracker.g_entry[5].u_gate.u_icg from _19999_
+
+The clock-tree buffers between the clock pin and the copies are thereby
+checked by structure (buffers alone, back to ``clk``), not by the checker.
+
+
+Sign-off of v5
+--------------
+
+The whole run on v5 (``build/l1_bank``, four threads, 2 hours 11 minutes on
+a shared machine) ends:
+
+.. code-block:: text
+
+   SIGNOFF FAIL l1_bank (not signed off): 23 passed; failed: coverage, mutants, ir, clocks; open: record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   FAIL  ir           fail pending/*: nothing fails under the pending row l1_bank:ir: remove the row
+   FAIL  clocks       fail pending/slew/*: nothing fails under the pending row l1_bank:clocks:slew/*: remove the row
+   FAIL  coverage     fail pending/*: nothing fails under the pending row l1_bank:coverage: remove the row
+   FAIL  mutants      fail pending/*: nothing fails under the pending row l1_bank:mutants: remove the row
+
+Every item of these four checks passed. Each fails only on a row of the
+open items that no longer has a miss behind it. The layout and timing checks
+all passed. record stays open until a run with ``--record`` writes the
+bank's row.
+
+.. list-table:: Sign-off figures of v5
+   :header-rows: 1
+
+   * - Figure
+     - v3
+     - v5
+   * - Setup slack, SS / TT / FF
+     - +28.9 / +127.0 / +160.1 ps
+     - +28.2 / +92.7 / +125.8 ps
+   * - Hold slack, SS / TT / FF
+     - +23.6 / +16.6 / +9.4 ps
+     - +28.3 / +18.7 / +9.4 ps
+   * - Clock arrival (mean, SS / TT / FF)
+     - 246 / 191 / 162 ps
+     - 246 / 191 / 163 ps
+   * - Clock skew, port skew at SS
+     - 44 ps, 29 ps (at most 41.65)
+     - 53 ps, 37 ps (at most 41.65)
+   * - Clock slew at TT, worst pin
+     - 76.0 ps (at most 60)
+     - 40.8 ps
+   * - Static drop, VDD / VSS
+     - 1.31% / 1.16%
+     - 0.56% / 0.57% (at most 1)
+   * - Placed cells, cell area, utilisation
+     - 39,336, 6,898 um2, 65.5%
+     - 39,062, 6,891 um2, 65.5%
+   * - Wire, vias, router markers
+     - 504,613 um, 471,930, 0
+     - 501,780 um, 475,640, 0
+   * - Power (macros)
+     - 87.5 mW (81.3 mW)
+     - 87.6 mW (81.3 mW)
+   * - Mutants caught, coverage
+     - 83.3%, not run
+     - 93.3%, 100% of lines and branches
+
+Port skew rose from 29 to 37 ps of the 41.65 ps allowed. The latest port
+register is ``u_fabric_queue.fab_data[173]`` at 282 ps against a mean of
+246 ps. Setup at TT and FF fell by about 35 ps, and setup at SS, which
+binds, did not move.

@@ -28,3 +28,21 @@ place_11,highworth_l1,place,-221.6,-4333,18.3,5,,261577,"run 8 with a 100 um spi
 place_12,highworth_l1,place,-190.5,-59284,0.7,,,,"second reset synchroniser, registered fabric acknowledge, port registers held beside their pins"
 place_13,highworth_l1,place,-226.2,-219892,-7.0,,,,"trial: fabric output register 40 um in, response data registers free, dropped"
 place_14,highworth_l1,place,-187.7,-85944.6,0.7,,,262695,"run 12 again on the same inputs; place stage failed its setup check, no stamp; in the build folder"
+place_15,highworth_l1,place,-783.5,-782835.9,-6.5,,,267789,"rst_n repeater chain, read select per slice, fabric relay; timed second placement drew the columns into the west strip (HPWL 4.13 to 11.13 m), dropped"
+place_16,highworth_l1,place,,,,,,,"trial: run 15 without register spreading; same wire length, stopped before repair"
+place_17,highworth_l1,place,-76.4,-2111.0,0.6,,,261967,"trial: second placement by wire length alone"
+place_18,highworth_l1,place,32.4,0.0,0.6,,,262270,"trial: run 17 with clock gates timed at their flops' edge and reachable ends closed"
+place_19,highworth_l1,place,,,,,,,"trial: run 18 with a timed second placement; HPWL 11.10 m again, stopped"
+place_20,highworth_l1,place,42.7,0.0,-6.0,,,262700,"run 18 with a register for each fill beat at the port; replaced"
+v5,l1_bank,finish,23.3,0.0,10.1,0,0,19207,"tag macros moved under a VSS and VDD strap pair; static drop 0.56% VDD and 0.57% VSS (was 1.31% and 1.16%); views timed on the extraction; hold buffers 5.7%, SLVT 11.2%"
+place_21,highworth_l1,place,-12.7,-12.7,-5.9,,,262802,"run 20 with grant port copies per slice and short group register enables; one end (fab_req_ready to out_valid); in the build folder"
+place_22,highworth_l1,place,38.8,0.0,-5.9,,,,"run 21 with a 5 um soft blockage at 30% along each bank pin edge"
+place_23,highworth_l1,place,9.2,0.0,-6.0,,,262617,"run 22 with the band at 8 um and 20%; routed"
+cts_20,highworth_l1,cts,-146.6,-16863.2,6.4,,,,"gate copies, bank H-tree, 13 delay buffers; 29233 hold buffers (8.33% of cell area), chains not yet by leaf"
+cts_21,highworth_l1,cts,-82.1,-82.1,10.0,90,,265675,"chains stitched again by leaf: 12423 hold buffers (3.62%); trunks on M6-M7, global route 90 edges short"
+cts_22,highworth_l1,cts,2.6,0.0,10.0,147,,,"trunks on M4-M7 for routing: global route 147 edges short (10 with M2-M7)"
+cts_23,highworth_l1,cts,-0.9,-2.6,-0.8,23,,267166,"trunks on M2-M7 for routing; 24289 hold buffers (7.05%), SLVT 22.5%"
+cts_23b,highworth_l1,cts,-1.4,-7.1,2.3,5,,,"placement 23 balanced with trunks priced on M2-M7: bank pins 396 ps, top registers 644 ps; route stopped before the detailed route"
+place_24,highworth_l1,place,8.6,0.0,-6.0,,,263342,"run 23 with a 130 um spine, die 842.4 x 526.5 um; in the build folder"
+cts_24,highworth_l1,cts,-0.7,-1.8,1.8,,,266603,"130 um spine; bank pins 427 ps, top registers 681 ps, over the 640 ps limit"
+route_23,highworth_l1,route,-516.1,-1089453.8,-10.6,4,1235530,273562,"detailed route on the 100 um spine rested after its first pass: 590683 shorts, most on M2, M4 and M6 in the spine; 50878 hold buffers at global route"

@@ -1,10 +1,14 @@
 include = "signoff/l1_bank.limits.toml"
 design = "designs/l1_bank.json"
 
+# A trial layout is judged with -D build=FOLDER.
+[vars]
+build = "build/l1_bank"
+
 [files]
-synth = "build/l1_bank/1_synth.v"
-def = "build/l1_bank/6_final.def"
-gds = "build/l1_bank/6_final.gds"
+synth = "$build/1_synth.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
 
 # MACROS
 [[macro]]

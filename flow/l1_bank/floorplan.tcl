@@ -93,10 +93,22 @@ foreach inst $data_macros {
 }
 set control_x0 [expr {ceil(($control_x0 + $MACRO_ROWS_HALO_X) / 0.432) * 0.432}]
 set control_x1 [expr {floor(($control_x1 - $MACRO_ROWS_HALO_X) / 0.432) * 0.432}]
+
+# A tag macro's M4 bars take its 11 mA only where a strap of their net
+# crosses them, and the drop is read at the middle of each bar. Each tag
+# macro moves from the column's edge towards the logic until a VDD and VSS
+# strap pair stands over its middle.
+set strap_pair_middle [expr {$core_x0 + $M5_STRAP_OFFSET + ($M5_STRAP_WIDTH + $M5_STRAP_SPACING) / 2}]
+proc under_strap_pair {x toward_east} {
+  set pairs [expr {($x + $::tag_width / 2 - $::strap_pair_middle) / $::M5_STRAP_PITCH}]
+  set pairs [expr {$toward_east ? ceil($pairs) : floor($pairs)}]
+  expr {$::strap_pair_middle + $pairs * $::M5_STRAP_PITCH - $::tag_width / 2}
+}
+
 foreach inst $tag_macros way {0 1 2 3} {
   set east [expr {$way >= 2}]
   set upper [expr {$way % 2}]
-  set x [expr {$east ? $control_x1 - $tag_width : $control_x0}]
+  set x [under_strap_pair [expr {$east ? $control_x1 - $tag_width : $control_x0}] [expr {!$east}]]
   set y [expr {$upper ? $gap_middle + $TAG_GAP / 2 : $gap_middle - $TAG_GAP / 2 - $tag_height}]
   set orientation [lindex {MY R0 R180 MX} [expr {$east + 2 * $upper}]]
   place_macro -macro_name [$inst getName] -location [snap_location $x $y $tag_width $tag_height] -orientation $orientation

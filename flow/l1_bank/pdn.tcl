@@ -14,12 +14,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $M5_STRAP_PITCH -offset $M5_STRAP_OFFSET
+add_pdn_stripe -grid core -layer M5 -width $M5_STRAP_WIDTH -spacing $M5_STRAP_SPACING \
+  -pitch $M5_STRAP_PITCH -offset $M5_STRAP_OFFSET
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # MACRO GRIDS
-# The macros' supply pins are M4 bars, which the M5 straps cross.
+# The macros' supply pins are M4 bars, which the M5 straps cross. A bar takes
+# its current only through the vias where a strap of its net crosses it, so
+# the floorplan sets each tag macro with a strap pair over its middle.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid macros -layers {M4 M5}
 

@@ -23,8 +23,10 @@ set MIN_CHANNEL 12.0                ;# least pin channel and register band that 
 set MIN_BAND 12.0                   ;# outline may leave
 set MACRO_ROWS_HALO_X 1.0
 set MACRO_ROWS_HALO_Y 1.0
+set M5_STRAP_WIDTH 0.12
+set M5_STRAP_SPACING 0.072          ;# between the VSS and VDD strap of a pair
 set M5_STRAP_PITCH 6.48
-set M5_STRAP_OFFSET 1.512
+set M5_STRAP_OFFSET 1.512           ;# core edge to the first strap's middle
 set PIN_CORNER 1.0                  ;# no pins this close to the die corners
 set PIN_STRAP_CLEARANCE 0.1
 set MIN_ROUTING_LAYER M2

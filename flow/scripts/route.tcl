@@ -11,7 +11,14 @@ set reports $::env(REPORTS_DIR)
 
 # GLOBAL ROUTE
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
-global_route -congestion_iterations $GLOBAL_ROUTE_ITERATIONS -congestion_report_file $reports/route_congestion.rpt
+# A trial may pass a global route that ends with overflow on to the detailed
+# router (GLOBAL_ROUTE_ALLOW_CONGESTION, given with --set). No level sets it.
+set route_options {}
+if {[info exists GLOBAL_ROUTE_ALLOW_CONGESTION] && $GLOBAL_ROUTE_ALLOW_CONGESTION} {
+  lappend route_options -allow_congestion
+}
+global_route -congestion_iterations $GLOBAL_ROUTE_ITERATIONS -congestion_report_file $reports/route_congestion.rpt \
+  {*}$route_options
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -2,7 +2,15 @@ source [file join $::env(FLOW_ROOT) flow scripts load.tcl]
 source [file join $::env(FLOW_ROOT) flow scripts checks.tcl]
 
 # PARASITICS
-estimate_parasitics -placement
+# The views are timed on the finish stage's extraction. The SDC is read again
+# once the parasitics are in, so that the port budgets count from the mean
+# arrival of the extracted tree.
+set spef $::env(RESULTS_DIR)/6_final.spef
+if {![file isfile $spef]} {
+  error "views: no extraction at $spef"
+}
+read_spef $spef
+read_sdc $VIEW_SDC_FILE
 
 # VIEWS
 # Each corner's timing view is written in a session of its own, since a
