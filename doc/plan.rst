@@ -353,6 +353,13 @@ which goes to the fabric with the read.
      - bank
      - fill input register
 
+A beat from the fabric is taken into a beat register at the port and written
+into the lowest free slot one edge later, because the fabric's 450 ps input
+budget leaves too little of the cycle for the slot select and the enables of
+eight 521-bit slots. The beat register is loaded in every cycle without a clock
+gate, so no enable waits for the late port. A beat in it holds its credit as if
+it were in a slot, so a free slot always waits for it.
+
 The dispatch register keeps the 8-to-1 slot select and its round robin inside
 the east strip, so the path to column 0 starts at a flip-flop. Dispatch takes a
 round robin among the slots whose bank holds a fill credit, so a busy bank never
@@ -557,8 +564,12 @@ and take wires per source (R3-5).
      - banks 0, 4, 1, 5
      - west-group register, column 1
    * - fabric
+     - relay
+     - west-group register
+     - relay buffer, east strip
+   * - fabric
      - east
-     - west-group register, banks 2, 6, 3, 7
+     - relay buffer, banks 2, 6, 3, 7
      - fabric output register
 
 A bank's response head belongs to the lane of its port bit. A group register
@@ -584,6 +595,18 @@ fields in front of that register.
 
 Data and mask pass through unchanged, so the bank sends zero data and mask with
 a read, and zero data with a response that carries none.
+
+The west-group register does not wait for the east merge's take. It sends on
+credits into a three-entry relay buffer at the east end of the fabric lane,
+which is the east merge's first source. The credit loop is three cycles, so
+three entries keep one transfer per cycle, and no path crosses the segment
+from column 1 to the east strip more than once in a cycle. Placement without
+the relay missed by 113 ps on the take that crossed the segment and came back.
+
+The response and relay buffers and the request stations select among several
+hundred bits. Each 64-bit slice of such a select has its own copy of the read
+pointer (one-hot) or of the port grant, placed among the slice's multiplexers,
+so that no select net drives the whole width.
 
 The take path is each lane's critical path. The head valid bits travel to the
 segment's round robin, the takes travel back along the segment, and the gated
