@@ -27,6 +27,12 @@ floorplan-%: FORCE
 place-%: FORCE
 	$(FLOW) $* --to place
 
+cts-%: FORCE
+	$(FLOW) $* --to cts
+
+route-%: FORCE
+	$(FLOW) $* --to route
+
 views-%: FORCE
 	$(FLOW) $* --to views
 
