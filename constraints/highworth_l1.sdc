@@ -73,6 +73,13 @@ proc port_budget {ports input output} {
 
 # REQUEST PORTS
 port_budget {req0_* req1_*} 300 330
+# Port 1 takes no configuration packets, and loads and stores ignore the byte
+# offset, so nothing reads req1_addr[5:0]. Against the mean arrival of a
+# built tree the timer counts an input without loads as an unconstrained
+# endpoint, so these six bits keep their budget against the clock alone.
+set unread_inputs [get_ports {req1_addr[0] req1_addr[1] req1_addr[2] req1_addr[3] req1_addr[4] req1_addr[5]}]
+set_input_delay -clock clk -max [expr {$sdc_mode eq "shift" ? 2000 : 300}] $unread_inputs
+set_input_delay -clock clk -min 0 $unread_inputs
 
 # RESPONSE PORTS
 port_budget {rsp0_* rsp1_*} 300 330

@@ -1,9 +1,12 @@
 Top level, placement
 ====================
 
-These notes record placement runs 1 to 14 of ``highworth_l1``, which settled
-the placement method, the grid pitch, the height of the spine and the reset,
-acknowledge and port register changes. The floorplan, grid and scan scheme
+These notes record placement runs 1 to 24 of ``highworth_l1``. Runs 1 to 14
+settled the placement method, the grid pitch, the height of the spine and the
+reset, acknowledge and port register changes, and runs 15 to 23 took setup at
+placement from -187.7 ps to a pass, also behind the clock tree (runs 22 to
+24). Run 24 has a spine of 130 um, because the detailed route of run 23 did
+not close on the 100 um spine. The floorplan, grid and scan scheme
 that came out of them are given in the Highworth-L1 design specification
 (sections Floorplan, Spine, Strips and top pins, Power plan, Scan and clock
 gating), and its section Timing at placement sums up where timing stands.
@@ -104,6 +107,66 @@ every slack here is an estimate. Runs 1 to 9 have a 64 um spine, run 10 an
      - -187.7 ps
      - -85,945 ps
      - +0.7 ps
+     - replaced
+   * - 15
+     - repeater chain for ``rst_n``, read select copied per slice, relay in the fabric lane
+     - -783.5 ps
+     - -782,836 ps
+     - -6.5 ps
+     - dropped
+   * - 16
+     - run 15 without register spreading in the second placement
+     - not repaired
+     - not repaired
+     - not repaired
+     - dropped
+   * - 17
+     - run 15 with a second placement by wire length alone
+     - -76.4 ps
+     - -2,111 ps
+     - +0.6 ps
+     - kept
+   * - 18
+     - run 17 with the clock gates timed at their flops' edge, and the reachable ends closed
+     - +32.4 ps
+     - 0 ps
+     - +0.6 ps
+     - kept
+   * - 19
+     - run 18 with a timed second placement
+     - not repaired
+     - not repaired
+     - not repaired
+     - dropped
+   * - 20
+     - run 18 with a register for each fill beat at the fabric port
+     - +42.7 ps
+     - 0 ps
+     - -6.0 ps
+     - replaced
+   * - 21
+     - run 20 with the grant's port copied per slice of the port select, and the group registers' enables cut short
+     - -12.7 ps
+     - -12.7 ps
+     - -5.9 ps
+     - replaced
+   * - 22
+     - run 21 with a soft blockage of 30% in a 5 um band of the spine along each bank pin edge
+     - +38.8 ps
+     - 0 ps
+     - -5.9 ps
+     - replaced
+   * - 23
+     - run 22 with the band at 20% over 8 um
+     - +9.2 ps
+     - 0 ps
+     - -6.0 ps
+     - routed, did not close
+   * - 24
+     - run 23 with a 130 um spine, die 842.4 x 526.5 um
+     - +8.6 ps
+     - 0 ps
+     - -6.0 ps
      - in the build folder
 
 
@@ -462,3 +525,175 @@ Not run or not checked
   simulation, and equivalence of the placed netlist (placement rebuilt 1,115
   logic cones in run 14 and stitched the chains).
 - The top's 85,596 synthesized cells are above its ceiling of 68,000 cells.
+
+
+Fixes for the three causes, runs 15 to 20
+------------------------------------------
+
+Run 14 missed by 187.7 ps for three causes, each of which now has a fix.
+
+- ``rst_n`` to the east synchroniser. The place stage now lays a chain of
+  eight ``BUFx12f`` repeaters, 100 um apart along the middle of the spine,
+  from the pin to the east loads of ``rst_n``, and marks it so that repair
+  leaves it alone (``flow/highworth_l1/reset_repeaters.tcl``). The west
+  synchroniser keeps the pin's own net. The synchroniser's rules are
+  unchanged: assertion still reaches the east gates without a clock edge.
+  The chain takes 446 ps for 787 um, against 925 ps for repair's own buffers.
+- Response buffer read pointers. ``credit_buffer`` keeps its read pointer as
+  a one-hot copy for each 64-bit slice of the head, so no select net drives
+  more than 64 bits of each entry. This adds 27 flip-flops to a response
+  buffer and 20 to a fabric buffer.
+- Fabric lane from the west group register. The east merge's take crossed
+  the segment from the east strip to column 1 and back in one cycle. The west
+  group register now feeds a three-entry relay (``u_fabric_relay``) on
+  credits, so every path between the two crosses the segment once. A fabric
+  request from banks 0, 1, 4 and 5 takes one cycle more. Hits and acquires
+  do not use the lane, and the bench's hit latency, throughput and acquire
+  figures are unchanged (9, 128 and 72).
+
+With these fixes the timed second placement of run 15 went wrong. Its wire
+length went from 4.13 m to 11.13 m, the columns' buffers, stations and the
+east group registers were drawn into the west strip, and repair ended at
+-783.5 ps:
+
+.. code-block:: text
+
+   [INFO GPL-1018] Final HPWL (um): 4129457.14
+   [INFO GPL-1018] Final HPWL (um): 11134455.41
+   buffer[3].u_response_buffer.slot[1].u_entry.q[72]  PLACED ( 8856 400140 )
+   worst slack max -783.5
+
+Turning register spreading off (run 16) gave the same wire length to the
+last digit, and timing the clock gates at their flops' edge (run 19) still
+gave 11.10 m. The second placement therefore now goes by wire length alone
+(run 17), and repair times it afterwards. This kept the registers at their
+columns and gave -76.4 ps.
+
+Repair then stopped early because it timed the clock gate enables of the
+fill buffer against the edge that a gate ahead of a whole subtree would see
+(-250 ps on ``u_fill_buffer.slot[5].u_slot.u_gate.u_icg/ENA``), and took the
+clock as out of reach (RSZ-9960). The clock tree splits every gate into
+copies that stand among their own flops, so the place stage now gives the
+gate clock pins a latency of zero, which times their enables at the flops'
+edge, and asks repair to close every reachable end. Run 18 met setup with
++32.4 ps.
+
+The clock tree trial on run 18 showed what placement does not: a gate copy
+sees the clock up to 124 ps before the mean of the registers once the 5%
+derates are counted, and the fill slot enables, behind the 450 ps budget of
+``fab_fill_valid``, missed by 549 ps. Run 20 takes each fill beat into a
+register at the port (``beat_*`` in ``fill_buffer``), loaded in every cycle
+without a clock gate, and writes the slot one cycle later. The beat holds a
+fabric credit like a slot, so a slot is always free for it. Fills arrive one
+cycle later at the banks.
+
+Run 20:
+
+.. code-block:: text
+
+   reset repeaters: 8 BUFx12f_ASAP7_75t_SL over 787 um to 3 east loads of rst_n
+   clock gates: 78 timed at the edge of their flops
+   [INFO GPL-1018] Final HPWL (um): 4308688.58
+   worst slack max 42.7
+   tns max 0.0
+   flow-check: setup_wns_ps = 42.7
+
+Its worst ends are the fill buffer's credit counters (+42.7 ps) and the fill
+data inputs into the beat register (+48.5 ps). Hold before the tree misses by
+6.0 ps at the beat register's inputs, which the tree stage repairs.
+
+Behind the first clock tree on run 20, 853 ends missed setup, by up to
+146.6 ps (tree stage report and a full list of the violators):
+
+- ``fab_req_ready`` to the gate copies of the fabric output register's skid
+  and main entries (-146.6 and -105.2 ps). A gate copy sees the clock some
+  130 ps before the mean of the registers, against which the port budget
+  counts.
+- The grant's port flip-flop of column 3 to the request pins of banks 3 and
+  7 (-121.1 ps). The flip-flop stood at the west end of the 627 selects that
+  it drives, 200 ps of buffered wire from the bank.
+- The take paths into the response port and east group registers (-53.6 ps).
+
+Run 21 changes the RTL for the first two. ``select_register`` loads its main
+entry whenever it is free and its skid entry whenever a source is taken
+while the main entry holds one, so that ``out_take`` reaches only the main
+entry's gate and the valid flags. The skid entry's contents count only once
+``skid_valid`` is set, so nothing that leaves the register changes, but the
+fabric request fields now follow the lane while ``fab_req_valid`` is low.
+``request_station`` keeps a copy of each grant's port for every 64-bit slice
+of the port select, as the response buffers do for their read pointer.
+
+.. code-block:: text
+
+   worst slack max -12.7
+   tns max -12.7
+   fab_req_ready  u_fabric_port.out_valid$_DFFE_PP_  -12.69 slack (VIOLATED)
+
+Run 21 misses at one end, where the gate that forms ``out_valid`` from
+``fab_req_ready`` stands some 200 um from both the pin and the flip-flop.
+Placement by wire length alone puts it there, and repair buffers the wire
+but does not move the gate. Behind the tree the same end misses by 82.1 ps
+and every other end meets setup.
+
+Runs 22 and 23 add a soft blockage along the pin edge of every bank, for the
+global placer only, because the global route of run 21 ran short of vertical
+tracks in the row of gcells on a north bank's pin edge (route record). Run 22
+met setup behind the tree with +2.6 ps, and run 23, with a wider and emptier
+band, placed at +9.2 ps. Neither band cleared the short edges.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - Run 14
+     - Run 20
+     - Run 21
+   * - Setup WNS / TNS
+     - -187.7 / -85,945 ps
+     - +42.7 / 0 ps
+     - -12.7 / -12.7 ps
+   * - Failing ends behind the clock tree
+     - no tree
+     - 853, worst -146.6 ps
+     - 1, -82.1 ps
+   * - Hold WNS before the tree
+     - +0.7 ps
+     - -6.0 ps
+     - -5.9 ps
+   * - Cells synthesized, registers
+     - 85,596, 43,110
+     - 88,902, 45,900
+     - 89,434, 45,972
+   * - Design area with banks and taps
+     - 262,695 um², 67.5%
+     - 262,700 um², 68%
+     - 262,802 um², 68%
+   * - Wire length after the second placement
+     - not recorded
+     - 4.31 m
+     - 4.31 m
+   * - Placement run time, 8 threads
+     - 262 s, 1.8 GB
+     - 245 s, 1.4 GB
+     - 311 s, 1.7 GB
+
+Run 24 takes the spine from 100 to 130 um (``SPINE_HEIGHT``), because the
+detailed router left 1.2 million violations in the 100 um spine of run 23,
+most of them shorts on M2, M4 and M6 (route record). The ratio of 1.6 puts
+the 48 um of width that this adds into the west strip, which is now
+172.9 um wide and holds 2.3% of its rows in cells. The floorplan check passes
+every rule on it:
+
+.. code-block:: text
+
+   PASS  outline          die 842.400 x 526.500 um, ratio 1.600000 (target 1.6, long side east-west)
+   PASS  utilisation      60.2% placed (cells 25660, taps 576, macros 237106 of 437629 um2); own cells west 2.3%, spine 27.3%, east 6.4% (reported only)
+   PASS  scan_chains      8 chains of 5734 to 5750 flops, 45968 of 45968 flops stitched
+   0 failed
+
+Runs 16 to 19 were trials outside the build folder, at four threads each.
+Runs 16 and 19 were stopped after their second placement. The RTL changes of
+runs 15, 20 and 21 passed the top bench, 15 runs of 15, with the same
+figures as before: 128 bytes per cycle, a hit latency of 9 cycles and an
+acquire of 72 cycles. The fabric request fields now follow the lane while
+``fab_req_valid`` is low, which the bench does not read.

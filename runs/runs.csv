@@ -38,7 +38,7 @@ v5,l1_bank,finish,23.3,0.0,10.1,0,0,19207,"tag macros moved under a VSS and VDD 
 place_21,highworth_l1,place,-12.7,-12.7,-5.9,,,262802,"run 20 with grant port copies per slice and short group register enables; one end (fab_req_ready to out_valid); in the build folder"
 place_22,highworth_l1,place,38.8,0.0,-5.9,,,,"run 21 with a 5 um soft blockage at 30% along each bank pin edge"
 place_23,highworth_l1,place,9.2,0.0,-6.0,,,262617,"run 22 with the band at 8 um and 20%; routed"
-cts_20,highworth_l1,cts,-146.6,-16863.2,6.4,,,,"gate copies, bank H-tree, 13 delay buffers; 29233 hold buffers (8.33% of cell area), chains not yet by leaf"
+cts_20,highworth_l1,cts,-146.6,-16863.2,6.4,,,,"gate copies, bank H-tree, 10 delay buffers; 29233 hold buffers (8.33% of cell area), chains not yet by leaf"
 cts_21,highworth_l1,cts,-82.1,-82.1,10.0,90,,265675,"chains stitched again by leaf: 12423 hold buffers (3.62%); trunks on M6-M7, global route 90 edges short"
 cts_22,highworth_l1,cts,2.6,0.0,10.0,147,,,"trunks on M4-M7 for routing: global route 147 edges short (10 with M2-M7)"
 cts_23,highworth_l1,cts,-0.9,-2.6,-0.8,23,,267166,"trunks on M2-M7 for routing; 24289 hold buffers (7.05%), SLVT 22.5%"
@@ -46,3 +46,4 @@ cts_23b,highworth_l1,cts,-1.4,-7.1,2.3,5,,,"placement 23 balanced with trunks pr
 place_24,highworth_l1,place,8.6,0.0,-6.0,,,263342,"run 23 with a 130 um spine, die 842.4 x 526.5 um; in the build folder"
 cts_24,highworth_l1,cts,-0.7,-1.8,1.8,,,266603,"130 um spine; bank pins 427 ps, top registers 681 ps, over the 640 ps limit"
 route_23,highworth_l1,route,-516.1,-1089453.8,-10.6,4,1235530,273562,"detailed route on the 100 um spine rested after its first pass: 590683 shorts, most on M2, M4 and M6 in the spine; 50878 hold buffers at global route"
+route_24,highworth_l1,route,-123.8,-69437.5,-36.5,1,206603,,"130 um spine; detailed route stopped at 1500 s; 20803 hold buffers at global route; finish could not extract (45536 shorts)"

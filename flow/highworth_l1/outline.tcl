@@ -14,7 +14,7 @@ set DIE_ASPECT 1.6
 set CORE_MARGIN 2.16                ;# on the 1.08 um step of rows, sites and M1 and M3
 set WEST_STRIP 50.0                 ;# request and response ports, arbiter, configuration
 set EAST_STRIP 30.0                 ;# fabric arbiter, fill buffer
-set SPINE_HEIGHT 100.0              ;# stations, buffers and lanes; 64 and 84 left the routes short of tracks
+set SPINE_HEIGHT 130.0              ;# stations, buffers and lanes; 64, 84 and 100 left the routes short of tracks
 set BANK_CHANNEL 10.0               ;# plain channel between bank columns, 12 at most
 set BANK_STEP 0.144                 ;# bank origins on the M3 and M5 tracks of its pins
 set ROW_HEIGHT 0.27
