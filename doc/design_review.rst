@@ -11,7 +11,8 @@ that review. Rows R2-1 to R2-3 come from a second review, done the same way, of
 the bank's ordering, replay and ECC rules once the micro-architecture was set.
 Rows R3-1 to R3-5 were found while the design specification was derived.
 Rows R4-1 to R4-6 come from the protocol model check and from the first
-synthesis and placement of both levels.
+synthesis and placement of both levels, and rows R5-1 to R5-3 from the clock
+trees, the routes and the project's own checks.
 
 The last column names a run of the top-level testbench (``+test=NAME``), a
 model of *Protocol model check* with the variant that it catches, or a flow or
@@ -314,11 +315,13 @@ sign-off run. Pending means that the run does not exist yet.
        congested gcell edges (26% of the area above what detailed routing can
        fill, up to 272%) along the spine and over the banks beside it. An
        84 um spine still gave 42,538.
-     - The spine is 100 um (100.17 um in whole rows), which routes with 5
-       congested gcell edges. The die grows to 794.448 x 496.53 um, 16% more
-       area, and the west strip takes the extra width at the fixed ratio.
-     - Trial global routes of the placed top at 64, 84 and 100 um. No
-       detailed route of the top yet.
+     - The spine is 130 um (130.14 um in whole rows). The 100 um spine
+       routed globally with 5 congested gcell edges, but its detailed route
+       stopped with 1.2 million violations. The die grows to 842.4 x 526.5 um,
+       and the west strip takes the extra width at the fixed ratio. Open
+       while the top's detailed route does not close (R5-1).
+     - Trial global routes of the placed top at 64, 84 and 100 um, detailed
+       routes of top runs 23 (100 um) and 24 (130 um).
    * - R4-4
      - high
      - With one synchroniser in the west strip, ``rst_n`` falling must close
@@ -330,12 +333,13 @@ sign-off run. Pending means that the run does not exist yet.
      - A second synchroniser, ``u_fabric_reset_sync`` in the east strip, gates
        both fabric outputs, and the west gates take a copy of their own. The
        constraint holds the close to one period from the pin, adding back the
-       output budget, which counts from a clock edge. Open, because ``rst_n``
-       still crosses the die to the east synchroniser. Repair buffers it as a
-       reset net (925 ps), so placement still misses by 190.5 ps there and by
-       71.8 ps of recovery. A repeater chain for that net is not tried yet.
+       output budget, which counts from a clock edge. ``rst_n`` still crosses
+       the die to the east synchroniser, so the place stage lays a repeater
+       chain along that way before repair (446 ps for 787 um, against 925 ps
+       from repair alone).
      - ``+test=reset``, both east outputs low right after ``rst_n`` falls.
-       Placement of the top with the second synchroniser (estimate).
+       Placement of the top with the repeater chain met setup (+8.6 ps, top
+       run 24, estimate).
    * - R4-5
      - low
      - The tag word keeps the widest scope of the stores that hit a line, but
@@ -359,3 +363,33 @@ sign-off run. Pending means that the run does not exist yet.
        leaves 17%. A larger top goes back to the response buffer depth, as
        an architecture change with its own review.
      - First synthesis by the flow, placement of the top.
+   * - R5-1
+     - high
+     - The top's detailed route does not close. Each bank brings some 2,300
+       wires to its 151 um pin edge, which fills nearly every vertical track
+       of the gcell row there, and the lanes and buses stay on M2, M4 and M6
+       in the spine while M6 and M7 over the banks stay nearly unused. Top run
+       24 ended at 206,603 violations after 1,500 s, falling by about 12% a
+       round, and could not be extracted.
+     - Open. A third attempt guides the global router away from the spine's
+       lower layers. A change of the bank's pin edge or of the boundary width
+       would be an architecture change with its own review.
+     - Detailed routes of top runs 23 and 24 (run record *Top level, clock
+       tree and routing*).
+   * - R5-2
+     - high
+     - The clock reaches the bank pins at 427 ps (budget 320) and the top's
+       flip-flops at 681 ps, and the bank's registers at up to 298 ps behind
+       their pin, so the latest flip-flop sits at about 725 ps against the
+       640 ps limit. The router puts the H's trunks on M2 to M7, where the
+       balance had priced them on M6 and M7 (341 ps).
+     - Open. A trunk held on M6 and M7 gains about 55 ps, and the bank's tree
+       must give up the rest.
+     - Tree stage of top run 24, the project's clock check on bank run v5.
+   * - R5-3
+     - medium
+     - Both clock pins of tag way 3 in the bank arrive 61.6 ps ahead of the
+       registers' mean, where the clock plan allows 30 ps, so the bank's
+       spread of register and macro clocks is 95.1 ps against 60 ps.
+     - Open. The macro's clock branch needs a later tap or a delay cell.
+     - ``make check-clock-l1_bank`` on bank run v5.

@@ -1056,6 +1056,10 @@ an ideal clock, so every slack here is an estimate.
      - -190.5 ps
      - -59,284 ps
      - ``rst_n`` to the east outputs and to the east synchroniser, response buffer read pointers of banks 3 and 7 to the east-group registers, west-group register to the fabric output register
+   * - Placement of the top, run 24, with the later fixes below and the 130 um spine
+     - +8.6 ps
+     - 0 ps
+     - none failing
 
 The bank's paths into and out of stage 1 move by some 50 ps from one placement
 to the next. The top's second run, repeated on the same inputs, gave -187.7 ps
@@ -1072,27 +1076,89 @@ pins, and these changes removed those ends.
   the gate at the pin and to the synchroniser behind a gated output, and holds
   these cells beside their pins during the timed placement (3,370 cells).
 
-What is left is open.
+Three causes were left after these, and each was then removed.
 
-- ``rst_n`` itself still crosses about 780 um of die to the east
-  synchroniser. Repair buffers it as a reset net, with 40 buffers for 925 ps,
-  about three times the 267 ps of the best wire, and then reports the target
-  out of reach and repairs the other ends less. This gives the -190.5 ps at the
-  east outputs and -71.8 ps of recovery at the synchroniser. A repeater chain
-  for this net is the next step.
-- The east-group registers miss from the read pointers of the response buffers
-  of banks 3 and 7 (-125.1 ps). Each pointer selects 523 bits, about 400 ps of
-  buffer tree, for a register about 300 um away. A copy of the pointer for each
-  slice of the head select would shorten it.
-- With the fabric output register at the east edge, the lane from the
-  west-group register takes the whole distance (-107.2 ps). Holding the
-  register 40 um in made the east-group misses worse (-226.2 ps). One more lane
-  register in the spare cycle is the fallback.
+- ``rst_n`` crossed about 780 um of die to the east synchroniser, and repair
+  buffered it as a reset net, with 40 buffers for 925 ps. The place stage now
+  lays a repeater chain of ``BUFx12f`` every 100 um along that way before
+  repair, which takes 446 ps for 787 um.
+- The read pointers of the response buffers of banks 3 and 7 each selected 523
+  bits for the east-group registers about 300 um away (-125.1 ps). Each 64-bit
+  slice of the select now has its own one-hot copy of the pointer, and the
+  request stations do the same with the port grant.
+- The lane from the west-group register to the fabric output register took the
+  whole distance, and the east merge's take crossed it and came back
+  (-107.2 ps). The relay buffer of the fabric lane removes the return.
+
+The fill beats are registered at the port, the skid entries of the output
+registers no longer wait for the late ``fab_req_ready`` in their enables, and
+the second placement goes by wire length alone, because the timed one drew the
+columns' buffers and stations into the west strip and nearly tripled the wire
+length. Each RTL change passed the top bench with the same figures.
+
+Budgets as measured
+~~~~~~~~~~~~~~~~~~~
+
+The bank's figures come from the whole sign-off run of bank run v5 and from
+the project's clock check on the same layout. The top's come from its tree
+stage of run 24, before routing, so they are estimates.
+
+.. list-table:: Clock latency at SS
+   :header-rows: 1
+
+   * - Part
+     - Budget
+     - Measured
+   * - Top, ``clk`` pin to the bank ``clk`` pins
+     - 320 ps, within 20 ps
+     - 427 ps, within 2.1 ps (tree of top run 24)
+   * - Bank, ``clk`` pin to its port registers, mean
+     - 230 ps
+     - 245.6 ps (port skew 36.8 ps)
+   * - Bank, ``clk`` pin to its registers
+     - 230 ps
+     - 246 to 298 ps
+   * - Bank, ``clk`` pin to its macros
+     - up to 30 ps ahead of the registers
+     - 203 to 281 ps, tag way 3 61.6 ps ahead of the registers' mean
+   * - Top, ``clk`` pin to its own flip-flops, mean
+     - 575 ps (balanced to the bank registers)
+     - 681 ps
+   * - Whole block, ``clk`` pin to any flip-flop or macro
+     - 640 ps
+     - about 725 ps (427 + 298)
+
+Both trees are longer than planned. The bank's tree gives 246 ps at its port
+registers against 230, and the top's H reaches the bank pins at 427 ps because
+the router puts its trunks on M2 to M7, where the balance first priced them on
+M6 and M7 (341 ps). The sum misses the 640 ps limit by about 85 ps. A trunk
+that stays on M6 and M7 takes back about 55 ps, and the rest has to come from
+the bank's tree, whose leaf buffers drive up to 32 flip-flops each.
+
+.. list-table:: Bank ports at SS (bank run v5, whole sign-off run)
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Measured
+   * - Setup slack with the 450 ps port budgets
+     - 0 or more
+     - +28.2 ps SS, +92.7 ps TT, +125.8 ps FF
+   * - Hold slack
+     - 0 or more
+     - +28.3 ps SS, +18.7 ps TT, +9.4 ps FF
+   * - Spread of the port registers' clock
+     - 41.65 ps
+     - 36.8 ps SS, 29.1 ps TT, 26.6 ps FF
+
+The top's side of the bank ports has no routed figure yet. At its tree stage
+the top met setup within 0.7 ps and hold with 1.8 ps to spare, with the banks
+timed by their extracted views.
 
 Floorplan
 ---------
 
-The die is 794.448 x 496.53 um, 1.6 to 1 with the long side east-west. The banks
+The die is 842.4 x 526.5 um, 1.6 to 1 with the long side east-west. The banks
 stand in two rows of four with the spine between them. The request and response
 ports and the clock enter on the west edge, the fabric ports on the east edge.
 Bank b is placed at column b mod 4 and row b / 4. Row 0 is the south row. The
@@ -1117,39 +1183,39 @@ outline and stops if the bank's abstract differs from it.
      - 10 um asked, under the 12 um limit
    * - Spine
      - 635.040
-     - 100.170
-     - trial global routes, below
+     - 130.140
+     - detailed routes, below
    * - West strip
-     - 124.992
-     - 492.210
+     - 172.944
+     - 522.180
      - what the ratio leaves
    * - East strip
      - 30.096
-     - 492.210
+     - 522.180
      - 30 um asked
    * - Core
-     - 790.128
-     - 492.210
+     - 838.080
+     - 522.180
      - sum of the regions
    * - Die
-     - 794.448
-     - 496.530
+     - 842.400
+     - 526.500
      - core and a 2.16 um margin
 
-The heights add as 2 x 196.02 + 100.17 = 492.21 um of core. The spine is 100 um
-asked and 100.17 um as whole rows (371). The channels are 10.08 um, so that
+The heights add as 2 x 196.02 + 130.14 = 522.18 um of core. The spine is 130 um
+asked and 130.14 um as whole rows (482). The channels are 10.08 um, so that
 every bank origin lies on a 0.144 um step, where the bank's M3 and M5 pin
 tracks meet the top's. The margin is 2.16 um on every side, on which rows,
-sites, M1 and M3 all step evenly. At 1.6 to 1 the die is 794.448 um wide
-(394,467 um²), against the 719.36 um that the parts as asked need. The 75 um
+sites, M1 and M3 all step evenly. At 1.6 to 1 the die is 842.4 um wide
+(443,524 um²), against the 719.36 um that the parts as asked need. The 123 um
 left over goes to the west strip, which holds the pins of both request and both
 response ports. Had the parts been wider than the ratio allows, the spine would
 have grown instead.
 
-In die coordinates the columns start at x = 127.152, 288.432, 449.712 and
-610.992 um (a pitch of 161.28 um), the west strip spans x = 2.160 to 127.152 and
-the east strip x = 762.192 to 792.288. The south row spans y = 2.160 to 198.180
-(R0), the spine 198.180 to 298.350 and the north row 298.350 to 494.370 (MX).
+In die coordinates the columns start at x = 175.104, 336.384, 497.664 and
+658.944 um (a pitch of 161.28 um), the west strip spans x = 2.160 to 175.104 and
+the east strip x = 810.144 to 840.240. The south row spans y = 2.160 to 198.180
+(R0), the spine 198.180 to 328.320 and the north row 328.320 to 524.340 (MX).
 The channels have no rows and carry a hard placement blockage, and rows keep
 2 um from every bank edge.
 
@@ -1159,7 +1225,8 @@ Spine
 The spine was first derived as 64 um from the lanes alone (1,681 wires on M4
 and M6, 72% of 2,333 tracks), for about 18,000 top flip-flops. It holds most of
 the top's 43,102 flip-flops and over 56,000 repair buffers as well. Trial
-global routes of the placed top, outside the flow's stages, set its height.
+global routes of the placed top, outside the flow's stages, took it to 100 um,
+and the first detailed routes to 130 um.
 
 .. list-table:: Trial global route of the placed top
    :header-rows: 1
@@ -1187,6 +1254,15 @@ did not help (R4-3). The 100 um spine costs 16% more die area and puts 75 um
 more width into the west strip, because the ratio is fixed. At the placement of
 the top its own cells fill 35.4% of the spine, and 67.3% of the core is used
 with the banks.
+
+A global route without short edges was not enough. The detailed router left
+1.2 million violations in the 100 um spine of top run 23, most of them shorts on
+M2, M4 and M6, and 206,603 after 1,500 s in the 130 um spine of run 24, falling
+by about 12% a round. Nearly all of the top's wire stays in the spine and the
+strips, and each bank brings some 2,300 wires to its 151 um pin edge, which
+fills nearly every vertical track of the gcell row there. The 130 um spine is
+what the top is built on now, and its route is open (run record *Top level,
+clock tree and routing*).
 
 The request buses (2 x 627) and the fill bus (about 520) are only tapped at each
 column. They may run over the banks on M6 and drop to the stations on M7, which
@@ -1466,3 +1542,23 @@ the 68,000 set at twice the estimate. The per-bank response and fabric buffers
 and the stations account for it (R3-2, R4-6). It is still under the 102,000
 that sign-off's size check accepts (1.5 times 68,000). The estimate is replaced
 by the count, and the design is never cut to meet it.
+
+The timing changes of the top (the relay buffer, the fill beat register and the
+sliced selects) bring synthesis to 89,434 cells and 45,972 registers for the
+top, and 8 x 29,825 + 89,434 = 328,034 cells in all. The relay adds 3 x 626
+flip-flops and the beat register 521.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7f222e6, the last change of ``rtl/``. From here an
+RTL change needs a reason from a report, a review finding or a failing test,
+and the reason goes into its commit and into the review table. The runs that
+decided the last changes are top placement runs 15 to 24, whose records give
+the paths. Both levels' benches, mutant checks and coverage passed on this RTL.
+
+The die outline follows from the measured parts by the derivation of the
+Floorplan section: two rows of the 151.2 x 196.02 um bank, 10.08 um channels,
+a 130.14 um spine, a 30.1 um east strip, a 2.16 um margin and the 1.6 ratio,
+which gives 842.4 x 526.5 um, 443,524 um² (``die_area_um2``). The top's route
+is still open, and a taller spine would change this outline but not the RTL.
