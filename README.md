@@ -10,28 +10,38 @@ rest. The top level `highworth_l1` holds the ports, the crossbars, the fabric
 interface and eight copies of the hardened bank partition `l1_bank`, which holds
 8 data SRAMs and 4 tag SRAMs: 96 SRAMs in all.
 
-![Placed top level](runs/highworth_l1_place.png)
+![Placed top level, run 24](runs/highworth_l1_place.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size. The bank is routed, streamed to GDS and has had one whole sign-off run;
-the top is placed and misses setup by 188 ps at placement. The table gives
+**Status: not signed off.** The RTL is frozen (commit 7f222e6). The bank
+partition is routed, streamed and passes every check of a whole sign-off run
+(bank run v5); its recorded run is in `runs/signoff.csv` once it lands. The
+top meets setup at placement and at its clock tree, but its detailed route
+does not close, so the top has no GDS and no sign-off run yet. The table gives
 each target against the last measured figure and the run that made it. Open
 items are listed in `signoff/pending`; runs are in `runs/`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Load data per cycle, sustained hits | at least 128 B | 128 B | sign-off bench, `+test=workload`, commit df49f1c |
+| Load data per cycle, sustained hits | at least 128 B | 128 B | sign-off bench, `+test=workload`, RTL 7f222e6 |
 | Load-hit latency, farthest bank | at most 10 cycles | 9 cycles | same |
 | Agent acquire on an idle cache | at most 80 cycles | 72 cycles | same |
-| Bank setup slack at SS, 833 ps | at least 0 | +16.5 ps routed (flow); sign-off slack passed at SS, TT, FF | bank run v3, commit 06cfa15, runs/l1_bank_first_pass.rst |
-| Bank hold slack at FF | at least 0 | +10.4 ps routed (flow) | same |
-| Top setup slack at SS, 833 ps | at least 0 | -188 ps placed, ideal clock | top placement run 14, commit 3cb33c3, runs/highworth_l1_placement.rst |
-| Insertion delay, clock pin to every flop and SRAM | at most 640 ps | bank registers 247 to 292 ps at SS (bank budget 230); top not built | bank run v3 |
-| Skew within a partition, across the block | 60 ps, 120 ps | not measured flat yet | |
-| Hold buffers | under 7% of cell area | bank 5.9% | bank run v3 |
-| SLVT cells | at most 25% | bank 12.1% routed, top 8.9% placed | bank run v3, top run 11 |
-| Static IR drop | bank 1.0%, top 2.0% | bank 1.31% VDD, 1.16% VSS (missed) | bank sign-off, run v3 |
-| Cells | about 290,000 | 8 x 29,837 + 85,596 = 324,292 synthesized | first synthesis by the flow |
+| Mutants caught, general and control | 85%, 70% | bank 28/30, 18/20; top 27/30, 19/20 | sign-off mutants, RTL 7f222e6 |
+| Coverage, lines and branches | 90% | bank 100%, 100%; top 100%, 99.3% | sign-off coverage, RTL 7f222e6 |
+| Bank setup slack, 833 ps | at least 0 | +28.2 ps SS, +92.7 TT, +125.8 FF | bank sign-off, run v5, commit 3d5978e, `runs/l1_bank_first_pass.rst` |
+| Bank hold slack | at least 0 | +28.3 ps SS, +18.7 TT, +9.4 FF | same |
+| Bank static IR drop | 1.0% | 0.56% VDD, 0.57% VSS | same |
+| Bank clock slew at TT | 60 ps | 40.8 ps | same |
+| Top setup slack at SS | at least 0 | +8.6 ps placed; -0.7 ps after the tree; route open | top run 24, commit f9c7fb8, `runs/highworth_l1_route.rst` |
+| Top routing | no violations | 206,603 violations after 1,500 s (open) | top run 24 |
+| Insertion delay, clock pin to every flop and SRAM | at most 640 ps | about 725 ps: bank pins 427 ps, bank registers up to 298 ps behind them (missed) | top tree of run 24, `make check-clock-l1_bank` on run v5 |
+| Skew within a partition, across the block | 60 ps, 120 ps | bank 95.1 ps, tag way 3 61.6 ps early (missed); top not routed | `make check-clock-l1_bank` on run v5 |
+| Hold buffers | under 7% of cell area | bank 5.67%; top 3.62% at the tree of run 21, over 7% after global route in run 24 | `make check-cells-l1_bank` on run v5; top runs 21, 24 |
+| SLVT cells | at most 25% | bank 11.24%; top 20 to 22.5% at the tree | same |
+| Flat setup and hold, SS and FF, both modes | at least 0 | bank alone +23.3 ps setup SS, +10.1 ps hold FF; top not routed | `make check-flat-l1_bank` on run v5 |
+| Scan shift through every chain | every chain | bank 2 of 2 (5,279 and 5,272 flops); top not routed | `make scan-l1_bank` on run v5 |
+| No unknown control output after reset | none | bank none; top not routed | `make reset-x-l1_bank` on run v5 |
+| Cells | about 290,000 | 8 x 29,825 + 89,434 = 328,034 synthesized | synthesis by the flow, RTL 7f222e6 |
+| Die outline | derived | 842.4 x 526.5 um, 443,524 um² | `doc/plan.rst`, RTL freeze |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
 
@@ -47,22 +57,27 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | `flow/` | stage runner, shared stage scripts, and each level's floorplan, grid, pin, scan and clock scripts |
 | `tools/` | everything that names the implementation tools: synthesis script, make includes, versions |
 | `signoff/` | sign-off configuration for each level, locked limits, pending items |
-| `scripts/` | the project's own checks (floorplan and scan rules) |
-| `doc/` | specification, interface, design review, model check |
+| `scripts/` | the floorplan and scan rule check |
+| `checks/` | the project's own flat timing, clock, cell-mix, scan shift and reset checks |
+| `doc/` | specification, interface, design review, model check, verification and own checks |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Use
 
 The tools are the installed synthesis, place-and-route, simulation and
-equivalence tools (see `tools/README.rst`), OpenROAD, Verilator, KLayout and
-the sign-off command `signoff`. The design's limits are judged by `signoff`,
-and only its SIGNOFF PASS counts as signed off.
+equivalence tools (see `tools/README.rst` for which runs each step), OpenROAD,
+Verilator, KLayout and the sign-off command `signoff`, which the project needs
+and does not contain. The design's limits are judged by `signoff`, and only its
+SIGNOFF PASS counts as signed off.
 
 ```
-make test                 # what CI runs: lint, model tests, sign-off function checks, flow, early checks
-make place-l1_bank        # one level up to placement (synth-, floorplan-, cts-, route-, flow- likewise)
+make test                 # what CI runs: lint, model tests, bad cases of the own checks, sign-off
+                          # function checks, the bank to GDS with its own checks, the top to its clock tree
+make flow-l1_bank         # one level through every stage (synth-, floorplan-, place-, cts-, route-, views- stop early)
+make check-sta            # flat timing, clock budget and cell mix of both levels (make -k)
+make scan reset-x         # scan shift and four-state reset simulations of the final netlists
 make model                # Murphi models, outside CI
-make signoff              # every level from a clean checkout to GDS, then sign-off
+make signoff              # every level from a clean checkout to GDS, sign-off of each, then the own checks
 ```
 
 The test command is `make test`.
