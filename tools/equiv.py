@@ -75,14 +75,12 @@ def write_reference(level, design, libraries, boxes, work, threads):
 
 # NETLIST
 def latest_netlist(build):
-    """The final netlist once the flow has written it after the placement, else the placed database."""
-    final = build / "6_final.v"
-    placed = build / "3_place.odb"
-    if final.is_file() and (not placed.is_file() or final.stat().st_mtime > placed.stat().st_mtime):
-        return final
-    if placed.is_file():
-        return placed
-    fail(f"neither {final} nor {placed} exists")
+    """The newest of the final netlist, the clock tree's database and the placed database."""
+    candidates = [build / name for name in ("6_final.v", "4_cts.odb", "3_place.odb")]
+    found = [path for path in candidates if path.is_file()]
+    if not found:
+        fail(f"none of {', '.join(str(path) for path in candidates)} exists")
+    return max(found, key=lambda path: path.stat().st_mtime)
 
 
 def write_netlist(source, work):
