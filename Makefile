@@ -35,7 +35,7 @@ model-test:
 	python3 -m unittest discover -s model -p "test_*.py"
 
 # SIGN-OFF FUNCTION CHECKS
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 SIGNOFF_CORES ?= 4
 
 bench: $(addprefix bench-,$(LEVELS))
@@ -57,16 +57,30 @@ check-floorplan-%:
 check-floorplan-bad:
 	bash tests/cases/check_floorplan_bad.sh
 
+# THREADS
+# Each level runs at the thread count that made its recorded results, since
+# the placer's and router's results depend on it.
+BANK_CORES ?= 4
+TOP_CORES ?= 8
+
 # FULL RUN
-signoff: $(addprefix signoff-,$(LEVELS))
+# Each level is built to GDS and judged whole, the bank first, since the
+# top's sign-off reads the bank's run. The project's own checks follow.
+OWN_CHECKS := check-floorplan check-sta scan reset-x
+
+signoff:
+	$(MAKE) --no-print-directory signoff-l1_bank NUM_CORES=$(BANK_CORES)
+	$(MAKE) --no-print-directory signoff-highworth_l1 NUM_CORES=$(TOP_CORES)
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
 signoff-%: flow-%
-	signoff run signoff/$*.toml --out build/signoff/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$*
 
 # CI
 # The function checks and the layout run side by side, each in its own make,
-# so that neither waits for a job slot of the other. The bank goes through
-# routing and its views, which the top's placement reads.
+# so that neither waits for a job slot of the other. The bank goes to GDS and
+# its views with its own checks, and the top, whose route is open, to its
+# clock tree.
 test: test-quick
 	@mkdir -p build
 	@$(MAKE) --no-print-directory test-function > build/test-function.log 2>&1 & function_job=$$!; \
@@ -76,14 +90,15 @@ test: test-quick
 	echo "test-layout: exit $$layout_status, test-function: exit $$function_status"; \
 	[ $$layout_status -eq 0 ] && [ $$function_status -eq 0 ]
 
-test-quick: rtl model-test check-floorplan-bad
+test-quick: rtl model-test check-floorplan-bad check-sta-bad scan-bad reset-x-bad
 
 test-function:
 	$(MAKE) --no-print-directory bench
 
 test-layout:
-	$(MAKE) --no-print-directory flow-l1_bank
-	$(MAKE) --no-print-directory place-highworth_l1
+	$(MAKE) --no-print-directory flow-l1_bank NUM_CORES=$(BANK_CORES)
+	$(MAKE) --no-print-directory check-flat-l1_bank check-clock-l1_bank check-cells-l1_bank scan-l1_bank reset-x-l1_bank
+	$(MAKE) --no-print-directory cts-highworth_l1 NUM_CORES=$(TOP_CORES)
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early-l1_bank early-highworth_l1
 	$(MAKE) --no-print-directory equiv-l1_bank equiv-highworth_l1
