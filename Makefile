@@ -90,7 +90,7 @@ test: test-quick
 	echo "test-layout: exit $$layout_status, test-function: exit $$function_status"; \
 	[ $$layout_status -eq 0 ] && [ $$function_status -eq 0 ]
 
-test-quick: rtl model-test check-floorplan-bad check-sta-bad scan-bad reset-x-bad
+test-quick: rtl model-test check-floorplan-bad check-sta-bad
 
 test-function:
 	$(MAKE) --no-print-directory bench
@@ -98,6 +98,7 @@ test-function:
 test-layout:
 	$(MAKE) --no-print-directory flow-l1_bank NUM_CORES=$(BANK_CORES)
 	$(MAKE) --no-print-directory check-flat-l1_bank check-clock-l1_bank check-cells-l1_bank scan-l1_bank reset-x-l1_bank
+	$(MAKE) --no-print-directory scan-bad reset-x-bad
 	$(MAKE) --no-print-directory cts-highworth_l1 NUM_CORES=$(TOP_CORES)
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early-l1_bank early-highworth_l1
