@@ -6,6 +6,7 @@ EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 1200
 EQUIV_TIMEOUT_S ?= $(shell echo $$(( $(EQUIV_WALL_S) + 600 )))
 EQUIV_STEP ?= python3 tools/equiv.py
+EQUIV_ARGS ?=
 export EQUIV_THREADS EQUIV_WALL_S
 
 # The time-out ends the checker too, since it runs in the step's process group
@@ -15,6 +16,6 @@ equiv-bad-%: FORCE
 	exit $$status
 
 equiv-%: FORCE
-	@timeout $(EQUIV_TIMEOUT_S) $(EQUIV_STEP) $*; status=$$?; \
+	@timeout $(EQUIV_TIMEOUT_S) $(EQUIV_STEP) $* $(EQUIV_ARGS); status=$$?; \
 	if [ $$status -eq 124 ]; then echo "equiv: FAIL: $* timed out after $(EQUIV_TIMEOUT_S) s"; fi; \
 	exit $$status
