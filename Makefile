@@ -102,4 +102,5 @@ test-layout:
 	$(MAKE) --no-print-directory cts-highworth_l1 NUM_CORES=$(TOP_CORES)
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early-l1_bank early-highworth_l1
-	$(MAKE) --no-print-directory equiv-l1_bank equiv-highworth_l1
+	$(MAKE) --no-print-directory equiv-l1_bank
+	$(MAKE) --no-print-directory equiv-highworth_l1 EQUIV_ARGS="--netlist build/highworth_l1/3_place.odb"
