@@ -79,8 +79,7 @@ signoff-%: flow-%
 # CI
 # The function checks and the layout run side by side, each in its own make,
 # so that neither waits for a job slot of the other. The bank goes to GDS and
-# its views with its own checks, and the top, whose route is open, to its
-# clock tree.
+# its views with its own checks, and the top through detailed routing.
 test: test-quick
 	@mkdir -p build
 	@$(MAKE) --no-print-directory test-function > build/test-function.log 2>&1 & function_job=$$!; \
@@ -99,7 +98,7 @@ test-layout:
 	$(MAKE) --no-print-directory flow-l1_bank NUM_CORES=$(BANK_CORES)
 	$(MAKE) --no-print-directory check-flat-l1_bank check-clock-l1_bank check-cells-l1_bank scan-l1_bank reset-x-l1_bank
 	$(MAKE) --no-print-directory scan-bad reset-x-bad
-	$(MAKE) --no-print-directory cts-highworth_l1 NUM_CORES=$(TOP_CORES)
+	$(MAKE) --no-print-directory route-highworth_l1 NUM_CORES=$(TOP_CORES)
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early-l1_bank early-highworth_l1
 	$(MAKE) --no-print-directory equiv-l1_bank

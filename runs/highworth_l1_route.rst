@@ -3,7 +3,7 @@ Top level, clock tree and routing
 
 These notes record the clock tree, global and detailed routing, finish, GDS
 and views of ``highworth_l1``, on placements 20 to 24 of
-*Top level, placement*. Setup is at SS and 833 ps, hold at SS and FF, with
+*Top level, placement*, and run 25, a new route of the tree stage of run 24. Setup is at SS and 833 ps, hold at SS and FF, with
 the 5% derates and the uncertainties of the constraints. The banks enter as
 the abstract and the timing views of the routed bank v5, so every slack
 across a bank boundary is an estimate.
@@ -269,9 +269,9 @@ violations after its first pass to 206,603 at the end:
 
 An earlier run of the same route with 2,400 s went through the same counts,
 about 12% fewer in each round of some four minutes, so the route would not
-have closed in any time that the run had. The picture of the route
-(``highworth_l1_route.png`` in this folder, area-averaged to 900 pixels
-wide) shows why: nearly all of the top's wire lies in the spine and the
+have closed in any time that the run had. The picture of that route
+(area-averaged to 900 pixels wide; the one in this folder is now that of
+run 25) showed why: nearly all of the top's wire lies in the spine and the
 strips, and little of it uses M6 and M7 over the banks, which the bank's
 abstract leaves free (its obstructions end at M5). The lanes and the request
 and fill buses take the shortest way, along the spine.
@@ -363,3 +363,268 @@ Not run or not checked
   netlist after the tree.
 - The GDS of the unclosed route was streamed only to try the merge with the
   bank; it is no deliverable.
+
+
+Run 25
+------
+
+Run 25 routes the tree stage of run 24 again, unchanged (its DEF is the same
+file), with three changes to the route stage. The detailed route closed, and
+the layout went on through finish, GDS and views.
+
+Cause
+~~~~~
+
+We read the route log of run 24, its congestion report and its last marker
+report, and repeated its first global route outside the stages.
+
+- The global router had no capacity cuts, so it planned on every track. The
+  spine's horizontal layers carried 60% (M4) and 63% (M6) of their tracks on
+  average, and more near the columns, which the detailed router could not
+  wire around the pin access and end-of-line rules. Its first pass left
+  156,621 shorts on M6, 99,832 on M2 and 80,625 on M4.
+- The repair on global routes added 22,446 buffers on 17,222 nets that run
+  into or over the banks (``RSZ-9972``). These are the tool's own cures
+  against crosstalk, which no limit of ours asks for, and all of them went
+  into the spine, which the routes already filled.
+- The hold repair added 20,803 buffers, and the incremental global route
+  only patched the routes of the new cells into a spine that was already
+  routed. That is where 9% of the die went above what detailed routing can
+  fill, up to 152% (``GRT-9012``).
+
+Counted by place, the last marker report of run 24 has 102,545 in the
+middle of the spine, 89,287 within 10 um of a bank pin edge and 6,454 over
+the banks. Along x they gather over the east halves of columns 0 and 2.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+   * - Global routing capacity cut by 0.5 on M2, 0.4 on M3, 0.35 on M4, 0.25
+       on M5, 0.2 on M6 and 0.15 on M7, for every global route of the stage
+     - ``flow/highworth_l1/route_guides.tcl`` (``FASTROUTE_TCL``)
+   * - Crosstalk cures of the repairs turned off; slew, load and length are
+       still repaired
+     - ``tools/route.tcl`` (``ROUTE_TOOL_TCL``)
+   * - A full global route after the repairs and port buffers, in place of
+       the incremental one alone
+     - ``GLOBAL_ROUTE_AFTER_REPAIR`` in the route stage
+   * - A stop file for the detailed router, not used in this run
+     - ``flow/scripts/route.tcl``
+
+A cut lowers the share of a gcell edge that the router aims to fill. An edge
+may still take wires above its cut share, but never more than its tracks,
+so the route is accepted as long as no edge is short of tracks. Both new
+inputs are hashed by the route stage.
+
+We tried cuts on the tree stage's database by global routes alone, before
+any repair:
+
+.. list-table:: Trial global routes of the tree stage of run 24
+   :header-rows: 1
+
+   * - Cuts
+     - Edges above their cut share
+     - Edges short of tracks
+     - Wire on M6 and M7
+     - Wire over the banks
+   * - None (run 24)
+     - none
+     - none
+     - 32.3%
+     - 3.7%
+   * - 0.25 on every layer
+     - 81,802
+     - none
+     - 31.3%
+     - 4.3%
+   * - 0.2 on M2 falling to 0.05 on M7
+     - 1,391
+     - none
+     - 32.9%
+     - 3.9%
+   * - Graded as in run 25
+     - 253,412
+     - none
+     - 36.6%
+     - 6.5%
+   * - 0.15 to 0.3 on M2 to M6, over the spine only
+     - 56,129
+     - none
+     - 32.7%
+     - 4.0%
+   * - 0.3 on M2 to 0.1 on M7, and 0.3 to 0.5 over the spine
+     - not given
+     - 5
+     - 38.6%
+     - 11.8%
+
+Heavy cuts over the spine pushed the most wire over the banks, but left five
+edges short of tracks, and light cuts over the spine alone moved little, so
+we kept the cuts by layer. We also weighed moving hold repair ahead of the
+global route. The tree stage already repairs hold on placement estimates,
+and the misses appear only on the estimates from global routes, so the
+repair stays after the first global route and the full route follows it.
+The placement, with its band of low density along the bank pin edges, stays
+as it was, so the tree stage is that of run 24.
+
+Global route
+~~~~~~~~~~~~
+
+.. code-block:: text
+
+   [INFO GRT-9010] 306419 gcell edges exceed the adjusted capacity by 433002 tracks; all have free tracks.
+   [INFO RSZ-0038] Inserted 3292 buffers in 3289 nets.
+   [INFO RSZ-0032] Inserted 28598 hold buffers.
+   [INFO GRT-9010] 232748 gcell edges exceed the adjusted capacity by 301544 tracks; all have free tracks.
+   [INFO LPN-0001] global_route: wall 528.66 s, cpu 2747.29 s, peak 4424 MB
+
+The repair on global routes added 3,292 buffers for slew and length, and
+setup went from -337.9 to -164.0 ps. With the cuts the lanes take longer
+ways, which costs time here. Hold repair added 28,598 buffers, 7,795 more
+than in run 24, most likely because the cures' buffers had lengthened some
+of those paths there. The full route after the repairs left no edge short
+of tracks and gave no warning of area beyond what detailed routing can
+fill. The worst edge in its report takes 15 tracks above its cut share. M6 carried 22% of the wire and M7 15%.
+
+Detailed route
+~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 70685.
+   [INFO DRT-0199]   Number of violations = 482.
+   [INFO DRT-0199]   Number of violations = 110.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO LPN-0001] detailed_route: wall 370.11 s, cpu 1670.87 s, peak 7548 MB
+
+The first pass left 70,685 violations, an eighth of run 24's, most of them
+shorts on M6 (12,578) and spacing on M2 (14,166). The route was clean after
+370 s. On the extraction that followed, setup was -129.0 ps and hold
+-27.9 ps. One round of repair on extracted wires added 424 buffers for slew
+and 2,501 hold buffers, and its route of the changes went from 31,621 to
+zero in six passes:
+
+.. code-block:: text
+
+   [INFO RCX-0911] Round 1 kept: setup slack -93.429, total -41292.484, hold slack 3.242, pins at or over limits 216.
+   flow-check: setup_wns_ps = -93.5
+   flow-check: hold_wns_ps = 3.2
+   flow-check: router_violations = 0
+   flow-check: wiring_faults = 0
+
+The stage took 1,526 s, with a peak of 9.2 GB. Its setup miss is not listed
+as open, so the stage runner leaves it without a stamp. The later stages
+were run with the runner's own stage function in the same build folder, and
+carry stamps only where their checks passed.
+
+Of the routed wire, 35.5% is on M6 and M7 (31.8% in run 24) and 6.9% lies
+over the banks (2.8%). In the picture of this route
+(``highworth_l1_route.png`` in this folder) the M6 and M7 wires now reach
+some 20 um over the banks on both sides of the spine, and the banks beyond
+stay bare.
+
+Finish, GDS and views
+~~~~~~~~~~~~~~~~~~~~~
+
+The finish stage extracted the routed top without a fault and wrote the
+final database, DEF, netlist and SPEF:
+
+.. code-block:: text
+
+   [INFO RCX-0045] Extract 208754 nets, 5928502 pieces of metal, 7210587 ccs
+   scene slow: setup -93.5 ps, hold 21.8 ps
+   scene fast: setup 110.9 ps, hold 3.2 ps
+   cells: 197676, area 32546.8 um2, SLVT 18.4%, hold buffers 4343.9 um2 (13.35% of the area)
+   flow-check: wiring_faults = 0
+
+The worst setup path starts in bank 4 at ``rsp_data[486]``, whose pin drives
+24 fF with a 387 ps edge, and passes 14 hold buffers on its way to
+``buffer[4].u_response_buffer.slot[1].u_entry.q[486]``. The limit report
+lists 202 pins over the slew limit of 320 ps, up to 390 ps. They are 100
+bank outputs of ``fab_data`` and ``rsp_data``, the first cell behind each,
+and two others. Run 24's repair already found some 100 such bank outputs
+that it could not mend. The latest
+top flop sees the clock at 678 ps at SS, over the limit of 640 ps.
+
+The GDS stream took 984 s and placed the bank's own layout in all eight
+instances, with the macros left as empty cells as the settings ask:
+
+.. code-block:: text
+
+   top highworth_l1 bbox um (0,0;842.4,526.5) cells 498
+   l1_bank children 238 bbox um (0,0;151.2,196.02) instances in top 8
+   empty cells 2 ['fakeram_256x128', 'fakeregfile_64x64']
+
+The views stage wrote ``highworth_l1.lef`` and the slow, typical and fast
+Liberty views, each in its own session. The GDS and views stages have their
+stamps in the build folder of this run. The route and finish stages have
+none, because their setup miss is not listed as open.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 24
+     - Run 25
+   * - Global routing cuts
+     - none
+     - 0.5 on M2 to 0.15 on M7
+   * - Buffers of the repair on global routes
+     - 22,446
+     - 3,292
+   * - Hold buffers at global route
+     - 20,803
+     - 28,598
+   * - Setup after repair on global routes
+     - -85.6 ps
+     - -164.0 ps
+   * - Global route before the detailed route
+     - incremental, 1 edge short, 9% of the die over, up to 152%
+     - full, no edge short, no area over
+   * - Detailed route violations after the first pass
+     - 584,106
+     - 70,685
+   * - Detailed route at its end
+     - 206,603 after 1,500 s
+     - 0 after 370 s
+   * - Routed wire, share on M6 and M7, share over the banks
+     - 5.52 m, 31.8%, 2.8%
+     - 5.94 m, 35.5%, 6.9%
+   * - Setup / hold after one round of repair on extracted wires
+     - -123.8 / -36.5 ps
+     - -93.5 / +3.2 ps
+   * - Wiring faults
+     - 8,190
+     - 0
+   * - Extraction at finish
+     - 45,536 faults, no SPEF
+     - clean
+   * - Hold buffers at finish, share of cell area
+     - not measured
+     - 13.35%
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Setup misses by 93.5 ps at SS (TNS -41,148 ps) after routing, and no
+  further round of repair on extracted wires was tried.
+- Hold buffers take 13.35% of the cell area, against 7% allowed, and 202
+  pins, most of them bank outputs and their first loads, exceed the slew
+  limit.
+- The insertion delay is still over its limit (678 ps at the latest top flop).
+- No sign-off run, flat timing across the banks, equivalence check, scan
+  shift or reset simulation was run on the final netlist.
+- The GDS was checked only for the bank's layout in the eight instances. No
+  DRC or LVS of the merged layout was run.
+- The trial global routes were run outside the stages on the tree stage's
+  database, and only the first global route of each was compared.

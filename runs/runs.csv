@@ -47,3 +47,5 @@ place_24,highworth_l1,place,8.6,0.0,-6.0,,,263342,"run 23 with a 130 um spine, d
 cts_24,highworth_l1,cts,-0.7,-1.8,1.8,,,266603,"130 um spine; bank pins 427 ps, top registers 681 ps, over the 640 ps limit"
 route_23,highworth_l1,route,-516.1,-1089453.8,-10.6,4,1235530,273562,"detailed route on the 100 um spine rested after its first pass: 590683 shorts, most on M2, M4 and M6 in the spine; 50878 hold buffers at global route"
 route_24,highworth_l1,route,-123.8,-69437.5,-36.5,1,206603,,"130 um spine; detailed route stopped at 1500 s; 20803 hold buffers at global route; finish could not extract (45536 shorts)"
+route_25,highworth_l1,route,-93.5,-41148.1,3.2,0,0,270229,"tree stage of run 24 with global routing cuts (0.5 on M2 to 0.15 on M7), crosstalk cures off and a full global route after the repairs; detailed route clean after 370 s (70685 after the first pass); 28598 hold buffers at global route"
+finish_25,highworth_l1,finish,-93.5,-41148.1,3.2,,0,270229,"extraction clean; hold buffers 13.35% of cell area; 202 pins over the slew limit; GDS with all eight banks and views written"

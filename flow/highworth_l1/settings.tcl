@@ -123,6 +123,9 @@ set HOLD_SLACK_MARGIN 10            ;# ps, at both corners
 set HOLD_BUFFER_PERCENT 30
 
 # ROUTING
+set FASTROUTE_TCL flow/highworth_l1/route_guides.tcl
+set ROUTE_TOOL_TCL tools/route.tcl  ;# tool settings of the repairs on global routes
+set GLOBAL_ROUTE_AFTER_REPAIR 1
 set GLOBAL_ROUTE_ITERATIONS 100
 set DETAILED_ROUTE_SECONDS 3600
 set ROUTED_REPAIR_ROUNDS 1

@@ -103,8 +103,8 @@ foreach term [$clock_net getITerms] {
 }
 
 # TREE
-clock_tree_synthesis -root_buf $CTS_ROOT_CELL -buf_list $CTS_BUFFER_CELLS -max_skew $CTS_MAX_SKEW \
-  -max_slew $CTS_MAX_SLEW
+clock_tree_synthesis -root_buf $CTS_ROOT_CELL -buf_list $CTS_BUFFER_CELLS \
+  {*}[tree_limits $CTS_MAX_SKEW $CTS_MAX_SLEW]
 global_connect
 
 # MACROS ON THE REGISTER TREE

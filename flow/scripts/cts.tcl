@@ -1,6 +1,7 @@
 source [file join $::env(FLOW_ROOT) flow scripts load.tcl]
 source [file join $::env(FLOW_ROOT) flow scripts checks.tcl]
 source [file join $::env(FLOW_ROOT) flow scripts corners.tcl]
+source [file join $::env(FLOW_ROOT) tools pnr.tcl]
 
 # CLOCK TREE
 # A level may lay its own tree (CLOCK_TREE_TCL); else the tree builder runs
@@ -10,7 +11,7 @@ estimate_parasitics -placement
 if {[info exists CLOCK_TREE_TCL]} {
   source $CLOCK_TREE_TCL
 } else {
-  clock_tree_synthesis -root_buf $CTS_ROOT_CELL -buf_list $CTS_BUFFER_CELLS -max_skew $CTS_MAX_SKEW
+  clock_tree_synthesis -root_buf $CTS_ROOT_CELL -buf_list $CTS_BUFFER_CELLS {*}[tree_limits $CTS_MAX_SKEW]
 }
 set_propagated_clock [all_clocks]
 detailed_placement

@@ -1,6 +1,7 @@
 source [file join $::env(FLOW_ROOT) flow scripts load.tcl]
 source [file join $::env(FLOW_ROOT) flow scripts checks.tcl]
 source [file join $::env(FLOW_ROOT) flow scripts corners.tcl]
+source [file join $::env(FLOW_ROOT) tools pnr.tcl]
 
 # CONSTRAINTS
 set ::clock_tree_built 1
@@ -19,7 +20,7 @@ check_placement -verbose
 # EXTRACTION
 extract_parasitics -ext_model_file $RCX_RULES
 write_spef $results/6_final.spef
-extract_parasitics -ext_model_file $RCX_RULES -for_timing
+extract_parasitics -ext_model_file $RCX_RULES {*}[extraction_options]
 
 # REPORTS
 report_clock_latency > $reports/final_latency.txt
@@ -67,7 +68,7 @@ check_constraints
 check_supply
 check_slack
 flow_check hold_wns_ps [format %.1f [sta::worst_slack -min]]
-flow_check wiring_faults [check_wiring]
+flow_check wiring_faults [wiring_faults]
 
 write_db $results/6_final.odb
 write_def $results/6_final.def
