@@ -10,13 +10,13 @@ rest. The top level `highworth_l1` holds the ports, the crossbars, the fabric
 interface and eight copies of the hardened bank partition `l1_bank`, which holds
 8 data SRAMs and 4 tag SRAMs: 96 SRAMs in all.
 
-![Placed top level, run 24](runs/highworth_l1_place.png)
+![Routed top level, run 25](runs/highworth_l1_route.png)
 
 **Status: not signed off.** The RTL is frozen (commit 7f222e6). The bank
 partition is routed, streamed and passes every check of a whole sign-off run
-(bank run v5); its recorded run is in `runs/signoff.csv` once it lands. The
-top meets setup at placement and at its clock tree, but its detailed route
-does not close, so the top has no GDS and no sign-off run yet. The table gives
+(bank run v5). The top is routed clean, extracted and streamed with its eight
+banks (top run 25), but misses setup by 93.5 ps at SS, the insertion-delay
+limit and the hold-buffer share, and has had no sign-off run of its own yet. The table gives
 each target against the last measured figure and the run that made it. Open
 items are listed in `signoff/pending`; runs are in `runs/`.
 
@@ -31,15 +31,16 @@ items are listed in `signoff/pending`; runs are in `runs/`.
 | Bank hold slack | at least 0 | +28.3 ps SS, +18.7 TT, +9.4 FF | same |
 | Bank static IR drop | 1.0% | 0.56% VDD, 0.57% VSS | same |
 | Bank clock slew at TT | 60 ps | 40.8 ps | same |
-| Top setup slack at SS | at least 0 | +8.6 ps placed; -0.7 ps after the tree; route open | top run 24, commit f9c7fb8, `runs/highworth_l1_route.rst` |
-| Top routing | no violations | 206,603 violations after 1,500 s (open) | top run 24 |
-| Insertion delay, clock pin to every flop and SRAM | at most 640 ps | about 725 ps: bank pins 427 ps, bank registers up to 298 ps behind them (missed) | top tree of run 24, `make check-clock-l1_bank` on run v5 |
-| Skew within a partition, across the block | 60 ps, 120 ps | bank 95.1 ps, tag way 3 61.6 ps early (missed); top not routed | `make check-clock-l1_bank` on run v5 |
-| Hold buffers | under 7% of cell area | bank 5.67%; top 3.62% at the tree of run 21, over 7% after global route in run 24 | `make check-cells-l1_bank` on run v5; top runs 21, 24 |
-| SLVT cells | at most 25% | bank 11.24%; top 20 to 22.5% at the tree | same |
-| Flat setup and hold, SS and FF, both modes | at least 0 | bank alone +23.3 ps setup SS, +10.1 ps hold FF; top not routed | `make check-flat-l1_bank` on run v5 |
-| Scan shift through every chain | every chain | bank 2 of 2 (5,279 and 5,272 flops); top not routed | `make scan-l1_bank` on run v5 |
-| No unknown control output after reset | none | bank none; top not routed | `make reset-x-l1_bank` on run v5 |
+| Top setup slack at SS | at least 0 | +8.6 ps placed (run 24); -0.7 ps after the tree; -93.5 ps routed (missed) | top runs 24 and 25, commit d76573b, `runs/highworth_l1_route.rst` |
+| Top hold slack | at least 0 | +21.8 ps SS, +3.2 ps FF routed | top run 25 |
+| Top routing | no violations | 0 router violations, 0 wiring faults | top run 25 |
+| Insertion delay, clock pin to every flop and SRAM | at most 640 ps | 767.4 ps flat (missed) | `make check-clock-highworth_l1` on top run 25 with bank v5 |
+| Skew within a partition, across the block | 60 ps, 120 ps | 95.1 ps in each bank, tag way 3 61.6 ps early; 135.9 ps across (both missed); top flops 46.2 ps | `make check-clock-highworth_l1` on top run 25 |
+| Hold buffers | under 7% of cell area | bank 5.67%; top 13.35% (missed) | `make check-cells-LEVEL` on bank v5 and top run 25 |
+| SLVT cells | at most 25% | bank 11.24%; top 18.35% | same |
+| Flat setup and hold, SS and FF, both modes | at least 0 | bank alone +23.3 ps setup SS, +10.1 ps hold FF; top with 8 banks -90.4 ps setup SS func (missed), hold +23.6 ps SS, +4.1 ps FF | `make check-flat-LEVEL` on bank v5 and top run 25 |
+| Scan shift through every chain | every chain | bank 2 of 2 (5,279 and 5,272 flops); top 8 of 8 (16,285 to 16,301 flops through the banks) | `make scan-LEVEL` on bank v5 and top run 25 |
+| No unknown control output after reset | none | none at either level; top ready 71 cycles after reset, fill credits in cycles 72 to 79 | `make reset-x-LEVEL` on bank v5 and top run 25 |
 | Cells | about 290,000 | 8 x 29,825 + 89,434 = 328,034 synthesized | synthesis by the flow, RTL 7f222e6 |
 | Die outline | derived | 842.4 x 526.5 um, 443,524 um² | `doc/plan.rst`, RTL freeze |
 
@@ -72,7 +73,7 @@ SIGNOFF PASS counts as signed off.
 
 ```
 make test                 # what CI runs: lint, model tests, bad cases of the own checks, sign-off
-                          # function checks, the bank to GDS with its own checks, the top to its clock tree
+                          # function checks, the bank to GDS with its own checks, the top through routing
 make flow-l1_bank         # one level through every stage (synth-, floorplan-, place-, cts-, route-, views- stop early)
 make check-sta            # flat timing, clock budget and cell mix of both levels (make -k)
 make scan reset-x         # scan shift and four-state reset simulations of the final netlists
