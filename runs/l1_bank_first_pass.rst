@@ -575,3 +575,26 @@ Port skew rose from 29 to 37 ps of the 41.65 ps allowed. The latest port
 register is ``u_fabric_queue.fab_data[173]`` at 282 ps against a mean of
 246 ps. Setup at TT and FF fell by about 35 ps, and setup at SS, which
 binds, did not move.
+
+Recorded sign-off run of v5
+---------------------------
+
+With the pending rows that no longer had a miss under them removed, the whole
+run was repeated on the same v5 layout with ``--record`` (default output
+folder, four threads, 2 hours 3 minutes beside other jobs). Every check
+passes, and sign-off wrote the run's 18 main figures to ``runs/signoff.csv``,
+which is committed as it wrote it.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS l1_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The project's own clock check still finds tag way 3 clocked 61.6 ps ahead of
+the registers on this layout, which sign-off does not judge inside a block
+(listed open).
