@@ -12,9 +12,9 @@ interface and eight copies of the hardened bank partition `l1_bank`, which holds
 
 ![Routed top level, run 25](runs/highworth_l1_route.png)
 
-**Status: not signed off.** The RTL is frozen (commit 7f222e6). The bank
-partition is routed, streamed and passes every check of a whole sign-off run
-(bank run v5). The top is routed clean, extracted and streamed with its eight
+**Status: the bank is signed off, the top is not.** The RTL is frozen
+(commit 7f222e6). The bank partition `l1_bank` is routed, streamed and signed
+off: SIGNOFF PASS in a whole, recorded run on bank run v5 (`runs/signoff.csv`). The top is routed clean, extracted and streamed with its eight
 banks (top run 25), but misses setup by 93.5 ps at SS, the insertion-delay
 limit and the hold-buffer share, and has had no sign-off run of its own yet. The table gives
 each target against the last measured figure and the run that made it. Open
