@@ -156,10 +156,9 @@ fails whatever the list says.
 Results
 -------
 
-The bank was routed and extracted by the flow (finish stage of the current
-settings, 38,803 cells). The top has no routed database yet, so its three
-checks stop with a missing input (``build/highworth_l1/6_final.v``,
-``6_final.spef`` and ``6_final.odb``).
+The bank was routed and extracted by the flow (bank run v5, 38,803 cells).
+The top's figures are from top run 25, routed and extracted by the flow, with
+the bank's routed netlist and extraction in all eight instances.
 
 .. list-table:: Bank, flat, with its port budgets
    :header-rows: 1
@@ -231,9 +230,48 @@ the first-pass record already notes. That share is not judged here.
 These agree with the finish stage's own count in its log.
 
 On the placed top (``3_place.odb``, before the tree and hold repair), the cell
-check counts 193,234 cells of which 33.1% are SLVT, over the 25% limit. The
-tree, the repairs and the hold buffers will change that mix, so the figure
-only shows where the top stands before them.
+check counted 193,234 cells of which 33.1% were SLVT.
+
+.. list-table:: Top with eight banks, flat, top run 25
+   :header-rows: 1
+
+   * - Item
+     - Measured
+     - Limit
+   * - Setup WNS / TNS, SS ``func``
+     - -90.4 ps / -49,388 ps (listed open)
+     - 0
+   * - Hold WNS, SS and FF, both modes
+     - +23.6 ps SS, +4.1 ps FF
+     - 0
+   * - Setup WNS, ``shift``, SS and FF
+     - +57.8 ps, +312.9 ps
+     - 0
+   * - Setup WNS, FF ``func``
+     - +68.2 ps
+     - 0
+   * - Latest clock pin, SS
+     - 767.4 ps, ``u_bank2`` fill queue (listed open)
+     - 640 ps
+   * - Skew within each bank
+     - 95.1 ps (listed open)
+     - 60 ps
+   * - Skew of the top's own flip-flops
+     - 46.2 ps (631.4 to 677.7 ps)
+     - 60 ps
+   * - Skew across partitions
+     - 135.9 ps (listed open)
+     - 120 ps
+   * - Hold buffers
+     - 13.35% of cell area (listed open)
+     - under 7%
+   * - SLVT cells
+     - 18.35%
+     - at most 25%
+
+Every loaded net of the top had parasitics, so the renaming of the
+``scan_out`` nets seen on a placed netlist does not happen in the finish
+stage's netlist.
 
 Bad cases
 ---------
@@ -263,18 +301,6 @@ flat check with exit status 2.
 Not checked
 -----------
 
-- The top, which is not routed. To develop the scripts, the flat session
-  was tried on the placed top, with a netlist written from ``3_place.odb``
-  and parasitics estimated from the placement, outside the flow. It linked
-  and timed in 40 s with a peak of 3.1 GB, but then kept one bank copy,
-  because the link dropped the module hierarchy. The link now keeps it, and
-  the bad case holds the copy count. The session after that fix waited for a
-  memory slot and did not run, so no flat figure of the top exists yet.
-- In that netlist the nets of the eight ``scan_out`` ports were renamed
-  (``net_scan_out_0_`` and so on), while the SPEF kept ``scan_out[0]``, and
-  the timer could not join those nets' parasitics. If the finish stage of the
-  top writes its netlist the same way, the ``parasitics`` item will fail on
-  these eight nets until the nets are renamed before both files are written.
 - Corner-specific wire RC, which the kit does not give.
 - Paths through the macros rest on their typical-only views with a 10%
   derate, so those slacks and the macros' clock-to-output are estimates.
