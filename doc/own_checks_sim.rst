@@ -60,23 +60,20 @@ unknown and the one arrives after exactly the chain's length.
      - 1
      - 5,272
      - pass
-   * - Top, placed, with routed banks
+   * - Top, routed (top run 25), with routed banks
      - 0 and 4
-     - 15,927
-     - walk passes, not simulated
-   * - Top, placed, with routed banks
-     - 1, 2, 5 and 6
-     - 15,943
-     - walk passes, not simulated
-   * - Top, placed, with routed banks
-     - 3 and 7
-     - 15,944
-     - walk passes, not simulated
+     - 16,285
+     - pass
+   * - Top, routed, with routed banks
+     - 1, 2, 3, 5, 6 and 7
+     - 16,301
+     - pass
 
-Each top chain holds 10,551 bank flops and 5,376 to 5,393 of the top's own.
-All 10,551 scan flops of the bank and all 43,106 of the top are on a chain,
-and no chain inverts as a whole. The top's simulation has not run yet (see
-below).
+Each top chain holds the 10,551 flops of its bank's two chains and the top's
+own flops. All 45,968 scan flops of the routed top are on a chain, no chain
+inverts as a whole, and the walking one arrives after exactly each chain's
+length with no mismatch and no unknown bit. The placed top gave 15,927 to
+15,944 flops a chain, before the tree stage restitched the chains by leaf.
 
 Reset
 -----
@@ -141,9 +138,9 @@ the top, and 3 response-buffer and 2 fabric-buffer credits in each bank.
    * - Bank, routed
      - 65 (``init_done``)
      - pass
-   * - Top, placed, with routed banks
-     - not run
-     - not run
+   * - Top, routed (top run 25), with routed banks
+     - 71 (both ready outputs), fill credits in cycles 72 to 79
+     - pass
 
 Faulty copies
 -------------
@@ -196,9 +193,15 @@ netlist, which is how the placed top was checked.
    * - Reset, bank
      - 11 s, of which 2 s simulation
      - 0.2 GB
-   * - Reading, walking and copying the top and bank netlists
+   * - Reading, walking and copying the placed top and bank netlists
      - 28 s
      - 0.4 GB
+   * - Scan shift, routed top
+     - 117 s, of which 33 s simulation
+     - not measured
+   * - Reset, routed top
+     - 99 s, of which 13 s simulation
+     - not measured
 
 Not covered
 -----------
@@ -208,8 +211,3 @@ Not covered
 - Capture. No pattern is launched and captured through the logic.
 - Reset under traffic and an access in the first cycle after reset, which the
   top-level testbench runs on the RTL.
-- The top's final netlist, which the flow has not yet written. The top's
-  chain lengths above come from a netlist written from the placed database.
-- The top's simulations. Both checks read and prepared the placed top, with
-  the routed bank in every bank instance, and gave the chain lengths above,
-  but neither simulation has run on it yet.
