@@ -33,6 +33,9 @@ cts-%: FORCE
 route-%: FORCE
 	$(FLOW) $* --to route
 
+eco-%: FORCE
+	$(FLOW) $* --to eco
+
 views-%: FORCE
 	$(FLOW) $* --to views
 
