@@ -98,7 +98,7 @@ test-layout:
 	$(MAKE) --no-print-directory flow-l1_bank NUM_CORES=$(BANK_CORES)
 	$(MAKE) --no-print-directory check-flat-l1_bank check-clock-l1_bank check-cells-l1_bank scan-l1_bank reset-x-l1_bank
 	$(MAKE) --no-print-directory scan-bad reset-x-bad
-	$(MAKE) --no-print-directory route-highworth_l1 NUM_CORES=$(TOP_CORES)
+	$(MAKE) --no-print-directory eco-highworth_l1 NUM_CORES=$(TOP_CORES)
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early-l1_bank early-highworth_l1
 	$(MAKE) --no-print-directory equiv-l1_bank

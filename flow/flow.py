@@ -41,10 +41,17 @@ STAGES = [
      "inputs": ["SDC_FILE", "FASTROUTE_TCL", "ROUTE_TOOL_TCL"], "files": ["flow/scripts/load.tcl", "flow/scripts/checks.tcl", "flow/scripts/corners.tcl",
                "tools/pnr.tcl"],
      "previous": "4_cts.odb", "outputs": ["5_route.odb", "5_route.def"]},
+    {"name": "eco", "tool": "PNR", "script": "flow/scripts/eco.tcl",
+     "inputs": ["SDC_FILE", "FASTROUTE_TCL", "ROUTE_TOOL_TCL"],
+     "files": ["flow/scripts/load.tcl", "flow/scripts/checks.tcl", "flow/scripts/corners.tcl",
+               "flow/scripts/hold_trim.tcl", "tools/pnr.tcl"],
+     "previous": "5_route.odb", "outputs": ["5_1_eco.odb", "5_1_eco.def"], "level_file": "eco.tcl"},
+    # Finish reads the ECO's database where the level has that stage.
     {"name": "finish", "tool": "PNR", "script": "flow/scripts/finish.tcl",
      "inputs": ["SDC_FILE"], "files": ["flow/scripts/load.tcl", "flow/scripts/checks.tcl", "flow/scripts/corners.tcl",
                "tools/pnr.tcl"],
-     "previous": "5_route.odb", "outputs": ["6_final.odb", "6_final.def", "6_final.v", "6_final.spef"]},
+     "previous": "5_route.odb", "previous_with": {"eco.tcl": "5_1_eco.odb"},
+     "outputs": ["6_final.odb", "6_final.def", "6_final.v", "6_final.spef"]},
     {"name": "gds", "tool": "STREAM", "script": "flow/scripts/gds.py",
      "inputs": [], "files": [], "previous": "6_final.def", "outputs": ["6_final.gds"]},
     {"name": "views", "tool": "PNR", "script": "flow/scripts/views.tcl",
@@ -131,15 +138,38 @@ def tool_version(command):
     return (result.stdout + result.stderr).strip().splitlines()[:1]
 
 
-def input_digest(stage, settings, build, command, script):
+def level_file(level, name):
+    return ROOT / "flow" / level / name
+
+
+def enabled(stage, level, settings):
+    """A stage can depend on a setting, or on a file of its own in the level's folder."""
+    if stage.get("only_with") and not settings.get(stage["only_with"]):
+        return False
+    if stage.get("level_file") and not level_file(level, stage["level_file"]).is_file():
+        return False
+    return True
+
+
+def previous_of(stage, level):
+    """The file of the stage before, which an optional stage of the level can change."""
+    for name, previous in stage.get("previous_with", {}).items():
+        if level_file(level, name).is_file():
+            return previous
+    return stage["previous"]
+
+
+def input_digest(level, stage, settings, build, command, script):
     """One hash over everything that a stage reads: files, settings and tool."""
     hasher = hashlib.sha256()
     files = [str(ROOT / script)] + [str(ROOT / name) for name in stage["files"]]
+    if stage.get("level_file"):
+        files.append(str(level_file(level, stage["level_file"])))
     for name in stage["inputs"]:
         if settings.get(name):
             files.extend(expand(settings[name]))
-    if stage["previous"]:
-        files.append(str(build / stage["previous"]))
+    if previous_of(stage, level):
+        files.append(str(build / previous_of(stage, level)))
     for path in files:
         if not os.path.isfile(path):
             fail(f"stage {stage['name']} lacks its input {path}")
@@ -213,7 +243,7 @@ def run_stage(level, stage, settings, build, force):
     reports = build / "reports"
     for folder in (logs, stamps, reports):
         folder.mkdir(parents=True, exist_ok=True)
-    digest = input_digest(stage, settings, build, command, script)
+    digest = input_digest(level, stage, settings, build, command, script)
     stamp_file = stamps / f"{stage['name']}.json"
     outputs = outputs_of(stage, level)
     if not force and up_to_date(stamp_file, digest, build, stage, level):
@@ -234,8 +264,8 @@ def run_stage(level, stage, settings, build, force):
         "LOG_DIR": str(logs),
         "NUM_CORES": os.environ.get("NUM_CORES", "4"),
     })
-    if stage["previous"]:
-        environment["STAGE_INPUT"] = str(build / stage["previous"])
+    if previous_of(stage, level):
+        environment["STAGE_INPUT"] = str(build / previous_of(stage, level))
     # A stage with sessions runs its script once for each, in a fresh tool.
     logs_written = []
     for session in stage.get("sessions", [""]):
@@ -321,7 +351,7 @@ def main():
     settings = read_settings(arguments.level, arguments.set)
     first = STAGE_NAMES.index(arguments.first) if arguments.first else len(STAGES)
     for index, stage in enumerate(stages):
-        if stage.get("only_with") and not settings.get(stage["only_with"]):
+        if not enabled(stage, arguments.level, settings):
             continue
         run_stage(arguments.level, stage, settings, build, force=index >= first)
     if not arguments.no_picture:

@@ -1,0 +1,103 @@
+source [file join $::env(FLOW_ROOT) flow scripts load.tcl]
+source [file join $::env(FLOW_ROOT) flow scripts checks.tcl]
+source [file join $::env(FLOW_ROOT) flow scripts corners.tcl]
+source [file join $::env(FLOW_ROOT) flow scripts hold_trim.tcl]
+source [file join $::env(FLOW_ROOT) tools pnr.tcl]
+source [file join $::env(FLOW_ROOT) flow $::env(LEVEL) eco.tcl]
+
+# ECO ON THE ROUTED DATABASE
+# The route stage's layout is changed in place: cells are taken out or added
+# and only the nets that they touch are routed again.
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $SDC_FILE
+set_propagated_clock [all_clocks]
+set reports $::env(REPORTS_DIR)
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+if {[info exists FASTROUTE_TCL]} {
+  source $FASTROUTE_TCL
+}
+
+# EXTRACTION
+extract_parasitics -ext_model_file $RCX_RULES {*}[extraction_options]
+puts [format "eco start: setup %.1f ps, hold %.1f ps, hold buffers %.2f%% of the cell area" \
+  [sta::worst_slack -max] [sta::worst_slack -min] [hold_area_share $HOLD_BUFFER_NAMES]]
+report_tns -digits 1
+
+# HOLD BUFFER TRIM
+# Hold buffers that the extracted timing no longer needs come out; their nets
+# are routed again, globally and then in detail.
+set drc_report $reports/eco_drc.rpt
+set trim [hold_buffers_to_trim $HOLD_BUFFER_NAMES [string tolower $REPAIR_CORNERS] $ECO_HOLD_TRIM_MARGIN]
+if {[llength $trim]} {
+  global_route -start_incremental
+  remove_hold_buffers $trim
+  global_route -end_incremental
+  set stop_file [file join $::env(RESULTS_DIR) detailed_route.stop]
+  file delete $stop_file
+  detailed_route -output_drc $drc_report -bottom_routing_layer $MIN_ROUTING_LAYER \
+    -top_routing_layer $MAX_ROUTING_LAYER {*}[detailed_route_options $DETAILED_ROUTE_SECONDS $stop_file]
+  extract_parasitics -ext_model_file $RCX_RULES {*}[extraction_options]
+  puts [format "eco trimmed: setup %.1f ps, hold %.1f ps, hold buffers %.2f%% of the cell area" \
+    [sta::worst_slack -max] [sta::worst_slack -min] [hold_area_share $HOLD_BUFFER_NAMES]]
+  report_tns -digits 1
+}
+
+# REPAIR ON EXTRACTED WIRES
+if {$ECO_REPAIR_ROUNDS > 0} {
+  repair_on_extracted_wires $ECO_REPAIR_ROUNDS $SETUP_SLACK_MARGIN $HOLD_SLACK_MARGIN \
+    $RCX_RULES $drc_report
+}
+
+# ROUTER MARKERS
+# As in the route stage: an entry for each marker that is left, and a report
+# with text but no entry counts each of its lines.
+check_routes $drc_report
+set file [open $drc_report]
+set markers [string trim [read $file]]
+close $file
+set violations [regexp -all -line {^\s*violation type:} $markers]
+if {$violations == 0 && $markers ne ""} {
+  set violations [llength [split $markers \n]]
+}
+
+# REPORTS
+extract_parasitics -ext_model_file $RCX_RULES {*}[extraction_options]
+report_design_area
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_limits.txt
+puts [format "eco end: hold buffers %.2f%% of the cell area" [hold_area_share $HOLD_BUFFER_NAMES]]
+
+# NET NAMES
+# Where a buffer went between a net and its port, the net on the far side can
+# keep the port's name without the port. A netlist written from the database
+# then joins that net to the port by name, and the port gets two drivers.
+# Such nets take a name of their own.
+set renamed 0
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net eq "NULL" || [$bterm getNet] eq $net} continue
+  set name [string map {[ _ ] {}} [$bterm getName]]_inner
+  while {[$block findNet $name] ne "NULL"} {
+    append name _
+  }
+  puts "net renamed: [$net getName] -> $name"
+  $net rename $name
+  incr renamed
+}
+puts "net names: $renamed nets renamed"
+
+# CHECKS
+check_constraints
+check_supply
+check_slack
+flow_check hold_wns_ps [format %.1f [sta::worst_slack -min]]
+flow_check router_violations $violations
+flow_check wiring_faults [wiring_faults]
+
+write_db $::env(RESULTS_DIR)/5_1_eco.odb
+write_def $::env(RESULTS_DIR)/5_1_eco.def
