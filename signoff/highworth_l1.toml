@@ -469,7 +469,13 @@ reason = "the reset pin is asynchronous and is released through two-flop synchro
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "l1_bank/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flip-flops become scan flip-flops after the floorplan and the chains are stitched after placement"
+reason = "flip-flops become scan flip-flops after the floorplan and the chains are stitched after placement, through the banks' own chains; a bank's scan inputs reach only the scan inputs of its flip-flops, which scan_en = 0 deselects, as the bank's own equivalence run proves"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["req1_addr[0]", "req1_addr[1]", "req1_addr[2]", "req1_addr[3]", "req1_addr[4]", "req1_addr[5]"]
+reason = "the byte offset within a sector on request port 1; the banks take sector addresses and byte masks, and only port 0 carries configuration packets, whose register address uses these bits (Highworth-L1 design specification, Purpose and architecture)"
