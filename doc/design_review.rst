@@ -11,8 +11,8 @@ that review. Rows R2-1 to R2-3 come from a second review, done the same way, of
 the bank's ordering, replay and ECC rules once the micro-architecture was set.
 Rows R3-1 to R3-5 were found while the design specification was derived.
 Rows R4-1 to R4-6 come from the protocol model check and from the first
-synthesis and placement of both levels, and rows R5-1 to R5-3 from the clock
-trees, the routes and the project's own checks.
+synthesis and placement of both levels, and rows R5-1 to R5-5 from the clock
+trees, the routes, the ECO and the project's own checks.
 
 The last column names a run of the top-level testbench (``+test=NAME``), a
 model of *Protocol model check* with the variant that it catches, or a flow or
@@ -371,11 +371,12 @@ sign-off run. Pending means that the run does not exist yet.
        in the spine while M6 and M7 over the banks stay nearly unused. Top run
        24 ended at 206,603 violations after 1,500 s, falling by about 12% a
        round, and could not be extracted.
-     - Open. A third attempt guides the global router away from the spine's
-       lower layers. A change of the bank's pin edge or of the boundary width
-       would be an architecture change with its own review.
-     - Detailed routes of top runs 23 and 24 (run record *Top level, clock
-       tree and routing*).
+     - Fixed. Global routing capacity is cut by layer (0.5 on M2 to 0.15 on
+       M7), the repairs add no crosstalk cures, and every net is routed
+       globally again after the repairs. Top run 25 routed clean in 370 s
+       with 0 wiring faults, and the ECO of run 26 kept it clean.
+     - Detailed routes of top runs 23, 24 and 25, ECO of run 26 (run record
+       *Top level, clock tree and routing*).
    * - R5-2
      - high
      - The clock reaches the bank pins at 427 ps (budget 320) and the top's
@@ -393,3 +394,31 @@ sign-off run. Pending means that the run does not exist yet.
        spread of register and macro clocks is 95.1 ps against 60 ps.
      - Open. The macro's clock branch needs a later tap or a delay cell.
      - ``make check-clock-l1_bank`` on bank run v5.
+   * - R5-4
+     - medium
+     - At the top, 200 pins break the 320 ps slew limit: some 12 outputs of
+       each bank on ``rsp_data`` and ``fab_data`` and the first cell behind
+       each. The bank's timing view puts the bank's own 33 to 35 fF of wire
+       from the output register to the pin on the register's output, which
+       gives 313 to 318 ps with no outside load and over 380 ps with one
+       buffer. In the bank's own sign-off, timed flat with 4 fF on each
+       port, its worst slew is 257 ps.
+     - Open. Each such output needs a buffer beside its pin inside the bank,
+       which changes the bank and its views, and the top is then built
+       again from its floorplan.
+     - ECO of top run 26; bank sign-off of run v5.
+   * - R5-5
+     - medium
+     - The tree balances the top's flip-flops to the banks' registers at
+       SS only. At FF the top's flip-flops see the clock about 110 ps before
+       the banks' registers. Flat timing with the banks by instance takes
+       the port budgets from the mean arrival of all registers, which the
+       banks then move later, and reads -37.6 ps of setup at input ports
+       and -64.0 ps of hold at output ports, where the flow and sign-off,
+       which time the banks by their views, read +3.0 ps and +10.1 ps.
+     - Open. The balance must hold at both corners, with delay cells of
+       the same flavour and wire layers on both trees. A trial trim that kept
+       the hold buffers on the ports' paths removed 23,594 in place of
+       32,962, which we estimate at 7.2% of the cell area, over the 7%
+       limit, so run 26 trims them too.
+     - Flat timing on top run 26; the project's clock check on top run 26.
