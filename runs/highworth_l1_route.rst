@@ -628,3 +628,169 @@ Not run or not checked
   DRC or LVS of the merged layout was run.
 - The trial global routes were run outside the stages on the tree stage's
   database, and only the first global route of each was compared.
+
+
+Run 26: ECO on the routed database
+----------------------------------
+
+Run 26 takes the routed database of run 25 unchanged and adds the ECO stage
+(``flow/scripts/eco.tcl``, settings in ``flow/highworth_l1/eco.tcl``) between
+route and finish.
+
+Cause
+~~~~~
+
+The worst path of run 25 holds at FF by 291 ps. It was padded with 14 hold
+buffers before the tree and the wires were extracted, and on the final
+extraction none of them is needed:
+
+.. code-block:: text
+
+   u_bank4/rsp_data[486] -> buffer[4].u_response_buffer.slot[1].u_entry.q[486]
+   setup at SS   -93.5 ps   (14 hold buffers, 464 ps of the path at SS)
+   hold at FF   +291.1 ps   (the same buffers, 216 ps at FF)
+   hold at SS   +596.4 ps
+
+Run 25 has 52,075 hold buffers, 51,200 of them with an input pin A and an
+output pin Y in 13,045 chains (runs of hold buffers, each the only load of
+the one before). 32,962 of these pad paths that keep over 25 ps of hold at
+both corners without them.
+
+Changes
+~~~~~~~
+
+- Hold-buffer trim (``flow/scripts/hold_trim.tcl``). On the routed and
+  extracted database, each chain is timed at its first input, at each
+  corner, by its worst early path. From the chain's end backwards a buffer
+  is taken out while both corners keep 25 ps of hold after its delay. The
+  nets of the removed buffers are routed again, globally and in detail.
+- Repair on extracted wires for four rounds, each with its own route of the
+  changes.
+- Nets that keep a port's name after a buffer went between them and the port
+  are renamed. The first sign-off run on run 25 found the written netlist
+  joining such a net to ``scan_out[c]`` by name, which gave each of the eight
+  scan outputs two drivers.
+
+Results
+~~~~~~~
+
+.. code-block:: text
+
+   eco start: setup -93.5 ps, hold 3.2 ps, hold buffers 13.35% of the cell area
+   hold trim: 32962 of 51200 hold buffers in 13045 chains may go
+   [INFO DRT-0199]   Number of violations = 2998.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco trimmed: setup -71.9 ps, hold -1.7 ps, hold buffers 5.12% of the cell area
+   [INFO RCX-0911] Round 1 kept: setup slack -24.565, total -4159.037, hold slack 9.229, pins at or over limits 211.
+   [INFO RCX-0911] Round 2 kept: setup slack -7.535, total -72.714, hold slack 10.107, pins at or over limits 208.
+   [INFO RCX-0911] Round 3 kept: setup slack -4.567, total -28.526, hold slack 10.107, pins at or over limits 210.
+   [INFO RCX-0911] Round 4 kept: setup slack 3.057, total 0.000, hold slack 10.107, pins at or over limits 208.
+   flow-check: setup_wns_ps = 3.0
+   flow-check: hold_wns_ps = 10.1
+   flow-check: router_violations = 0
+   flow-check: wiring_faults = 0
+
+The stage took 427 s at 8 threads with a peak of 8.2 GB, and repeated
+exactly in a second run (425 s). The global route of the trim routed no
+net itself: the removal had already taken the wires off the touched nets,
+and the detailed router laid them from 2,998 markers to none in three
+passes. With the trim alone setup went from -93.5 to -71.9 ps, as other
+paths then led, and hold fell to -1.7 ps. We did not trace which ends that
+hold miss was on. The four rounds of repair mended both. The 200 pins over
+the slew limit are the bank outputs of run 25 and the buffers behind them
+(review row R5-4): the bank's timing view gives those outputs 313 to 318 ps
+with no outside load, so no repair at the top can bring them under 320 ps.
+
+Finish, GDS and views
+~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   [INFO RCX-0045] Extract 176455 nets, 5858820 pieces of metal, 7201301 ccs
+   scene slow: setup 3.0 ps, hold 22.7 ps
+   scene fast: setup 121.2 ps, hold 10.1 ps
+   cells: 165377, area 29883.6 um2, SLVT 22.5%, hold buffers 1527.0 um2 (5.11% of the area)
+   flow-check: wiring_faults = 0
+
+The GDS took 809 s and the three Liberty views and the LEF were written as
+in run 25. The picture of the ECO's DEF is ``highworth_l1_eco.png`` in this
+folder.
+
+The project's own checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each check ran on the final netlist, extraction and database of run 26,
+with the routed bank v5 linked into every bank instance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 25
+     - Run 26
+   * - Flat setup, SS func
+     - -90.4 ps (bank rsp_data into the response buffers)
+     - -37.6 ps (input ports fab_req_ready and fab_fill_data)
+   * - Flat hold, SS and FF
+     - +23.6 ps, +4.1 ps
+     - -49.2 ps, -64.0 ps (output ports req0_ready, rsp0 and rsp1)
+   * - Latest clock pin, skew across partitions
+     - 767.4 ps, 135.9 ps
+     - 767.8 ps, 136.3 ps
+   * - Hold buffers, SLVT share
+     - 13.35%, 18.35%
+     - 5.11%, 22.50%
+   * - Scan shift, 8 chains
+     - pass
+     - pass (16,285 to 16,301 flops)
+   * - Control outputs after reset
+     - known, ready in cycle 71
+     - known, ready in cycle 71
+
+Flat timing reads the ports worse than the flow does. Their budgets count
+from the mean clock arrival of the registers in view, and the banks'
+registers, which flat timing sees, arrive later than the top's flops: by
+some 110 ps at FF, since the tree balances them at SS only (review row
+R5-5). In run 25 the surplus hold buffers covered the output ports; the
+trim keeps 25 ps of hold as the flow and sign-off see it, and no more. A
+trial trim that kept the buffers on every path to an output port removed
+23,594 in place of 32,962 buffers, which we estimate at 7.2% of the cell
+area, so the trim treats those paths like all others.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 25 (route)
+     - Run 26 (ECO)
+   * - Setup WNS / TNS at SS
+     - -93.5 / -41,148 ps
+     - +3.0 / 0 ps
+   * - Hold at SS / FF
+     - +21.8 / +3.2 ps
+     - +22.7 / +10.1 ps
+   * - Hold buffers, share of cell area
+     - 52,075, 13.35%
+     - 19,188, 5.11%
+   * - Standard cells
+     - 197,676
+     - 165,377
+   * - Router violations, wiring faults
+     - 0, 0
+     - 0, 0
+   * - Pins over the slew limit
+     - 202
+     - 200
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The trial trim that kept the port paths' buffers was stopped after the
+  trim, so its hold share is an estimate.
+- The clock insertion delay (767.8 ps against 640) and the skew across
+  partitions (136.3 ps against 120) are as in run 25; the ECO does not touch
+  the tree.
+- The flow's own equivalence step was not run on the final netlist.
