@@ -651,10 +651,11 @@ extraction none of them is needed:
    hold at FF   +291.1 ps   (the same buffers, 216 ps at FF)
    hold at SS   +596.4 ps
 
-Run 25 has 52,075 hold buffers, 51,200 of them with an input pin A and an
-output pin Y in 13,045 chains (runs of hold buffers, each the only load of
-the one before). 32,962 of these pad paths that keep over 25 ps of hold at
-both corners without them.
+Run 25 has 52,075 hold buffers. 51,200 of them lie in 13,045 chains (runs
+of hold buffers, each the only load of the one before); the other 875
+follow a hold buffer that drives several cells, and the trim leaves them
+alone. 32,962 of the chained buffers pad paths that keep over 25 ps of hold
+at both corners without them.
 
 Changes
 ~~~~~~~
