@@ -79,7 +79,8 @@ signoff-%: flow-%
 # CI
 # The function checks and the layout run side by side, each in its own make,
 # so that neither waits for a job slot of the other. The bank goes to GDS and
-# its views with its own checks, and the top through detailed routing.
+# its views with its own checks, and the top through detailed routing and its
+# ECO.
 test: test-quick
 	@mkdir -p build
 	@$(MAKE) --no-print-directory test-function > build/test-function.log 2>&1 & function_job=$$!; \

@@ -396,7 +396,7 @@ sign-off run. Pending means that the run does not exist yet.
      - ``make check-clock-l1_bank`` on bank run v5.
    * - R5-4
      - medium
-     - At the top, 200 pins break the 320 ps slew limit: some 12 outputs of
+     - At the top, 204 pins break the 320 ps slew limit: some 12 outputs of
        each bank on ``rsp_data`` and ``fab_data`` and the first cell behind
        each. The bank's timing view puts the bank's own 33 to 35 fF of wire
        from the output register to the pin on the register's output, which

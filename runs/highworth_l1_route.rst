@@ -697,8 +697,9 @@ net itself: the removal had already taken the wires off the touched nets,
 and the detailed router laid them from 2,998 markers to none in three
 passes. With the trim alone setup went from -93.5 to -71.9 ps, as other
 paths then led, and hold fell to -1.7 ps. We did not trace which ends that
-hold miss was on. The four rounds of repair mended both. The 200 pins over
-the slew limit are the bank outputs of run 25 and the buffers behind them
+hold miss was on. The four rounds of repair mended both. The 204 pins over
+the slew limit at the end (200 when the repair began, up to 392.8 ps) are
+the bank outputs of run 25 and the buffers behind them
 (review row R5-4): the bank's timing view gives those outputs 313 to 318 ps
 with no outside load, so no repair at the top can bring them under 320 ps.
 
@@ -784,7 +785,7 @@ Before and after
      - 0, 0
    * - Pins over the slew limit
      - 202
-     - 200
+     - 204
 
 Not run or not checked
 ~~~~~~~~~~~~~~~~~~~~~~

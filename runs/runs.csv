@@ -49,5 +49,5 @@ route_23,highworth_l1,route,-516.1,-1089453.8,-10.6,4,1235530,273562,"detailed r
 route_24,highworth_l1,route,-123.8,-69437.5,-36.5,1,206603,,"130 um spine; detailed route stopped at 1500 s; 20803 hold buffers at global route; finish could not extract (45536 shorts)"
 route_25,highworth_l1,route,-93.5,-41148.1,3.2,0,0,270229,"tree stage of run 24 with global routing cuts (0.5 on M2 to 0.15 on M7), crosstalk cures off and a full global route after the repairs; detailed route clean after 370 s (70685 after the first pass); 28598 hold buffers at global route"
 finish_25,highworth_l1,finish,-93.5,-41148.1,3.2,,0,270229,"extraction clean; hold buffers 13.35% of cell area; 202 pins over the slew limit; GDS with all eight banks and views written"
-eco_26,highworth_l1,eco,3.0,0.0,10.1,,0,267566,"ECO on the routed database of run 25: 32962 of 51200 hold buffers trimmed where both corners keep 25 ps of hold, 4 rounds of repair on extracted wires; 0 router violations, 0 wiring faults; 200 pins over the slew limit (bank outputs)"
+eco_26,highworth_l1,eco,3.0,0.0,10.1,,0,267566,"ECO on the routed database of run 25: 32962 of 51200 hold buffers trimmed where both corners keep 25 ps of hold, 4 rounds of repair on extracted wires; 0 router violations, 0 wiring faults; 204 pins over the slew limit (bank outputs)"
 finish_26,highworth_l1,finish,3.0,0.0,10.1,,0,267566,"hold +22.7 ps SS; 165377 cells, hold buffers 5.11% of cell area, SLVT 22.5%; GDS 809 s and views written"

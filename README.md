@@ -10,15 +10,18 @@ rest. The top level `highworth_l1` holds the ports, the crossbars, the fabric
 interface and eight copies of the hardened bank partition `l1_bank`, which holds
 8 data SRAMs and 4 tag SRAMs: 96 SRAMs in all.
 
-![Routed top level, run 25](runs/highworth_l1_route.png)
+![Routed top level after its ECO, run 26](runs/highworth_l1_eco.png)
 
 **Status: the bank is signed off, the top is not.** The RTL is frozen
 (commit 7f222e6). The bank partition `l1_bank` is routed, streamed and signed
-off: SIGNOFF PASS in a whole, recorded run on bank run v5 (`runs/signoff.csv`). The top is routed clean, extracted and streamed with its eight
-banks (top run 25), but misses setup by 93.5 ps at SS, the insertion-delay
-limit and the hold-buffer share, and has had no sign-off run of its own yet. The table gives
-each target against the last measured figure and the run that made it. Open
-items are listed in `signoff/pending`; runs are in `runs/`.
+off: SIGNOFF PASS in a whole, recorded run on bank run v5 (`runs/signoff.csv`).
+The top is routed clean, and an ECO on its routed database closes setup at SS
+(+3.0 ps, hold +10.1 ps at FF, top run 26). It misses the insertion-delay
+limit, the skew across partitions and the slew limit at some bank outputs,
+and flat timing with the banks by instance reads its ports worse than the
+flow does. The table gives each target against the last measured figure and
+the run that made it. Open items are listed in `signoff/pending`; runs are in
+`runs/`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -31,16 +34,17 @@ items are listed in `signoff/pending`; runs are in `runs/`.
 | Bank hold slack | at least 0 | +28.3 ps SS, +18.7 TT, +9.4 FF | same |
 | Bank static IR drop | 1.0% | 0.56% VDD, 0.57% VSS | same |
 | Bank clock slew at TT | 60 ps | 40.8 ps | same |
-| Top setup slack at SS | at least 0 | +8.6 ps placed (run 24); -0.7 ps after the tree; -93.5 ps routed (missed) | top runs 24 and 25, commit d76573b, `runs/highworth_l1_route.rst` |
-| Top hold slack | at least 0 | +21.8 ps SS, +3.2 ps FF routed | top run 25 |
-| Top routing | no violations | 0 router violations, 0 wiring faults | top run 25 |
-| Insertion delay, clock pin to every flop and SRAM | at most 640 ps | 767.4 ps flat (missed) | `make check-clock-highworth_l1` on top run 25 with bank v5 |
-| Skew within a partition, across the block | 60 ps, 120 ps | 95.1 ps in each bank, tag way 3 61.6 ps early; 135.9 ps across (both missed); top flops 46.2 ps | `make check-clock-highworth_l1` on top run 25 |
-| Hold buffers | under 7% of cell area | bank 5.67%; top 13.35% (missed) | `make check-cells-LEVEL` on bank v5 and top run 25 |
-| SLVT cells | at most 25% | bank 11.24%; top 18.35% | same |
-| Flat setup and hold, SS and FF, both modes | at least 0 | bank alone +23.3 ps setup SS, +10.1 ps hold FF; top with 8 banks -90.4 ps setup SS func (missed), hold +23.6 ps SS, +4.1 ps FF | `make check-flat-LEVEL` on bank v5 and top run 25 |
-| Scan shift through every chain | every chain | bank 2 of 2 (5,279 and 5,272 flops); top 8 of 8 (16,285 to 16,301 flops through the banks) | `make scan-LEVEL` on bank v5 and top run 25 |
-| No unknown control output after reset | none | none at either level; top ready 71 cycles after reset, fill credits in cycles 72 to 79 | `make reset-x-LEVEL` on bank v5 and top run 25 |
+| Top setup slack at SS | at least 0 | +8.6 ps placed (run 24); -0.7 ps after the tree; -93.5 ps routed; +3.0 ps after the ECO | top runs 24, 25 and 26, `runs/highworth_l1_route.rst` |
+| Top hold slack | at least 0 | +22.7 ps SS, +10.1 ps FF after the ECO | top run 26 |
+| Top routing | no violations | 0 router violations, 0 wiring faults | top runs 25 and 26 |
+| Top slew | at most 320 ps | 204 pins over, up to 393 ps: bank outputs by the bank's timing view, and the buffers behind them (missed, review row R5-4) | top run 26 |
+| Insertion delay, clock pin to every flop and SRAM | at most 640 ps | 767.8 ps flat (missed) | `make check-clock-highworth_l1` on top run 26 with bank v5 |
+| Skew within a partition, across the block | 60 ps, 120 ps | 95.1 ps in each bank, tag way 3 61.6 ps early; 136.3 ps across (both missed); top flops 46.0 ps | `make check-clock-highworth_l1` on top run 26 |
+| Hold buffers | under 7% of cell area | bank 5.67%; top 5.11% | `make check-cells-LEVEL` on bank v5 and top run 26 |
+| SLVT cells | at most 25% | bank 11.24%; top 22.50% | same |
+| Flat setup and hold, SS and FF, both modes | at least 0 | bank alone +23.3 ps setup SS, +10.1 ps hold FF; top with 8 banks -37.6 ps setup SS func at input ports, hold -49.2 ps SS and -64.0 ps FF at output ports (missed; the banks move the ports' clock reference, review row R5-5) | `make check-flat-LEVEL` on bank v5 and top run 26 |
+| Scan shift through every chain | every chain | bank 2 of 2 (5,279 and 5,272 flops); top 8 of 8 (16,285 to 16,301 flops through the banks) | `make scan-LEVEL` on bank v5 and top run 26 |
+| No unknown control output after reset | none | none at either level; top ready 71 cycles after reset, fill credits in cycles 72 to 79 | `make reset-x-LEVEL` on bank v5 and top run 26 |
 | Cells | about 290,000 | 8 x 29,825 + 89,434 = 328,034 synthesized | synthesis by the flow, RTL 7f222e6 |
 | Die outline | derived | 842.4 x 526.5 um, 443,524 um² | `doc/plan.rst`, RTL freeze |
 
@@ -73,8 +77,8 @@ SIGNOFF PASS counts as signed off.
 
 ```
 make test                 # what CI runs: lint, model tests, bad cases of the own checks, sign-off
-                          # function checks, the bank to GDS with its own checks, the top through routing
-make flow-l1_bank         # one level through every stage (synth-, floorplan-, place-, cts-, route-, views- stop early)
+                          # function checks, the bank to GDS with its own checks, the top through its ECO
+make flow-l1_bank         # one level through every stage (synth-, floorplan-, place-, cts-, route-, eco-, views- stop early)
 make check-sta            # flat timing, clock budget and cell mix of both levels (make -k)
 make scan reset-x         # scan shift and four-state reset simulations of the final netlists
 make model                # Murphi models, outside CI
