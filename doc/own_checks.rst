@@ -157,8 +157,9 @@ Results
 -------
 
 The bank was routed and extracted by the flow (bank run v5, 38,803 cells).
-The top's figures are from top run 25, routed and extracted by the flow, with
-the bank's routed netlist and extraction in all eight instances.
+The top's figures are from top run 26, routed, changed by its ECO and
+extracted by the flow, with the bank's routed netlist and extraction in all
+eight instances. Run 25, before the ECO, is in its run record.
 
 .. list-table:: Bank, flat, with its port budgets
    :header-rows: 1
@@ -232,42 +233,54 @@ These agree with the finish stage's own count in its log.
 On the placed top (``3_place.odb``, before the tree and hold repair), the cell
 check counted 193,234 cells of which 33.1% were SLVT.
 
-.. list-table:: Top with eight banks, flat, top run 25
+.. list-table:: Top with eight banks, flat, top run 26
    :header-rows: 1
 
    * - Item
      - Measured
      - Limit
    * - Setup WNS / TNS, SS ``func``
-     - -90.4 ps / -49,388 ps (listed open)
+     - -37.6 ps / -4,885.7 ps at input ports (listed open)
      - 0
-   * - Hold WNS, SS and FF, both modes
-     - +23.6 ps SS, +4.1 ps FF
+   * - Hold WNS / TNS, SS, both modes
+     - -49.2 ps / -7,190.5 ps at output ports (listed open)
+     - 0
+   * - Hold WNS / TNS, FF, both modes
+     - -64.0 ps / -69,557.1 ps at output ports (listed open)
      - 0
    * - Setup WNS, ``shift``, SS and FF
-     - +57.8 ps, +312.9 ps
+     - +143.8 ps, +352.4 ps
      - 0
    * - Setup WNS, FF ``func``
-     - +68.2 ps
+     - +78.0 ps
      - 0
    * - Latest clock pin, SS
-     - 767.4 ps, ``u_bank2`` fill queue (listed open)
+     - 767.8 ps, ``u_bank2`` fill queue (listed open)
      - 640 ps
    * - Skew within each bank
      - 95.1 ps (listed open)
      - 60 ps
    * - Skew of the top's own flip-flops
-     - 46.2 ps (631.4 to 677.7 ps)
+     - 46.0 ps (631.6 to 677.5 ps)
      - 60 ps
    * - Skew across partitions
-     - 135.9 ps (listed open)
+     - 136.3 ps (listed open)
      - 120 ps
    * - Hold buffers
-     - 13.35% of cell area (listed open)
+     - 5.11% of cell area
      - under 7%
    * - SLVT cells
-     - 18.35%
+     - 22.50%
      - at most 25%
+
+Every failing setup end is an input port's path, and every failing hold end
+an output port's. The SDC counts the port budgets from the register whose
+clock arrival lies nearest the mean of all registers in view. Timed flat,
+the banks' registers are in view, and at FF they see the clock some 110 ps
+after the top's flip-flops, so the reference moves later than in the flow
+and in sign-off, which time the banks by their views and read +3.0 ps of
+setup and +10.1 ps of hold. In run 25 the hold buffers that the ECO of run
+26 took out still covered the output ports (+4.1 ps at FF).
 
 Every loaded net of the top had parasitics, so the renaming of the
 ``scan_out`` nets seen on a placed netlist does not happen in the finish

@@ -60,7 +60,7 @@ unknown and the one arrives after exactly the chain's length.
      - 1
      - 5,272
      - pass
-   * - Top, routed (top run 25), with routed banks
+   * - Top, routed with its ECO (top run 26), with routed banks
      - 0 and 4
      - 16,285
      - pass
@@ -138,7 +138,7 @@ the top, and 3 response-buffer and 2 fabric-buffer credits in each bank.
    * - Bank, routed
      - 65 (``init_done``)
      - pass
-   * - Top, routed (top run 25), with routed banks
+   * - Top, routed with its ECO (top run 26), with routed banks
      - 71 (both ready outputs), fill credits in cycles 72 to 79
      - pass
 
@@ -196,11 +196,11 @@ netlist, which is how the placed top was checked.
    * - Reading, walking and copying the placed top and bank netlists
      - 28 s
      - 0.4 GB
-   * - Scan shift, routed top
-     - 117 s, of which 33 s simulation
+   * - Scan shift, routed top (run 26)
+     - 110 s, of which 30 s simulation
      - not measured
-   * - Reset, routed top
-     - 99 s, of which 13 s simulation
+   * - Reset, routed top (run 26)
+     - 75 s, of which 7 s simulation
      - not measured
 
 Not covered
