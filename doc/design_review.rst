@@ -409,16 +409,20 @@ sign-off run. Pending means that the run does not exist yet.
      - ECO of top run 26; bank sign-off of run v5.
    * - R5-5
      - medium
-     - The tree balances the top's flip-flops to the banks' registers at
-       SS only. At FF the top's flip-flops see the clock about 110 ps before
-       the banks' registers. Flat timing with the banks by instance takes
-       the port budgets from the mean arrival of all registers, which the
-       banks then move later, and reads -37.6 ps of setup at input ports
-       and -64.0 ps of hold at output ports, where the flow and sign-off,
-       which time the banks by their views, read +3.0 ps and +10.1 ps.
-     - Open. The balance must hold at both corners, with delay cells of
-       the same flavour and wire layers on both trees. A trial trim that kept
-       the hold buffers on the ports' paths removed 23,594 in place of
+     - The tree balances the top's flip-flops to the bank pins plus the
+       bank's latency as the tree stage priced them, and the route made the
+       H slower than priced. On the routed top the banks' registers see the
+       clock 25 to 136 ps after the top's flip-flops at SS (flat clock check),
+       and their means lie 71 ps apart at SS and 66 ps at FF (every tenth
+       register, late derate). Flat timing with the banks by instance takes
+       the port budgets from the register nearest the mean arrival of all
+       registers, which the banks then move later, and reads -37.6 ps of
+       setup at input ports and -64.0 ps of hold at output ports, where the
+       flow and sign-off, which time the banks by their views, read +3.0 ps
+       and +10.1 ps.
+     - Open. The balance must use the routed bank latency, which comes with
+       the trunk held on M6 and M7 (R5-2). A trial trim that kept the hold
+       buffers on every path to an output port removed 23,594 in place of
        32,962, which we estimate at 7.2% of the cell area, over the 7%
        limit, so run 26 trims them too.
      - Flat timing on top run 26; the project's clock check on top run 26.

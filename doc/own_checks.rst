@@ -276,10 +276,10 @@ check counted 193,234 cells of which 33.1% were SLVT.
 Every failing setup end is an input port's path, and every failing hold end
 an output port's. The SDC counts the port budgets from the register whose
 clock arrival lies nearest the mean of all registers in view. Timed flat,
-the banks' registers are in view, and at FF they see the clock some 110 ps
-after the top's flip-flops, so the reference moves later than in the flow
-and in sign-off, which time the banks by their views and read +3.0 ps of
-setup and +10.1 ps of hold. In run 25 the hold buffers that the ECO of run
+the banks' registers are in view, and they see the clock 25 to 136 ps after
+the top's flip-flops (the clock check above), so the reference moves later
+than in the flow and in sign-off, which time the banks by their views and
+read +3.0 ps of setup and +10.1 ps of hold (review row R5-5). In run 25 the hold buffers that the ECO of run
 26 took out still covered the output ports (+4.1 ps at FF).
 
 Every loaded net of the top had parasitics, so the renaming of the

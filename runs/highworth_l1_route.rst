@@ -751,10 +751,13 @@ with the routed bank v5 linked into every bank instance:
 
 Flat timing reads the ports worse than the flow does. Their budgets count
 from the mean clock arrival of the registers in view, and the banks'
-registers, which flat timing sees, arrive later than the top's flops: by
-some 110 ps at FF, since the tree balances them at SS only (review row
-R5-5). In run 25 the surplus hold buffers covered the output ports; the
-trim keeps 25 ps of hold as the flow and sign-off see it, and no more. A
+registers, which flat timing sees, arrive later than the top's flops: 25 to
+136 ps at SS by the clock check, and 71 ps at SS and 66 ps at FF between the
+means of every tenth register, by a query in the flat session that is no
+part of the checks. The tree balanced them by the tree stage's estimate of
+the H, which the route made slower (review rows R5-2 and R5-5). In run 25
+the surplus hold buffers covered the output ports; the trim keeps 25 ps of
+hold as the flow and sign-off see it, and no more. A
 trial trim that kept the buffers on every path to an output port removed
 23,594 in place of 32,962 buffers, which we estimate at 7.2% of the cell
 area, so the trim treats those paths like all others.
