@@ -273,8 +273,8 @@ check counted 193,234 cells of which 33.1% were SLVT.
      - 22.50%
      - at most 25%
 
-Every failing setup end is an input port's path, and every failing hold end
-an output port's. The SDC counts the port budgets from the register whose
+The ten worst failing paths of each session, which the check writes out, all
+start at an input port (setup) or end at an output port (hold). The SDC counts the port budgets from the register whose
 clock arrival lies nearest the mean of all registers in view. Timed flat,
 the banks' registers are in view, and they see the clock 25 to 136 ps after
 the top's flip-flops (the clock check above), so the reference moves later

@@ -1100,8 +1100,10 @@ Budgets as measured
 ~~~~~~~~~~~~~~~~~~~
 
 The bank's figures come from the whole sign-off run of bank run v5 and from
-the project's clock check on the same layout. The top's come from its tree
-stage of run 24, before routing, so they are estimates.
+the project's clock check on the same layout. The top's come from top run 26,
+routed and changed by its ECO, by the project's clock check and by a query of
+the bank clock pins in the flow's own timing, both at SS with the late
+derate.
 
 .. list-table:: Clock latency at SS
    :header-rows: 1
@@ -1111,7 +1113,8 @@ stage of run 24, before routing, so they are estimates.
      - Measured
    * - Top, ``clk`` pin to the bank ``clk`` pins
      - 320 ps, within 20 ps
-     - 427 ps, within 2.1 ps (tree of top run 24)
+     - 464.0 to 476.0 ps (407.3 to 418.1 ps with the early derate), within
+       12.0 ps
    * - Bank, ``clk`` pin to its port registers, mean
      - 230 ps
      - 245.6 ps (port skew 36.8 ps)
@@ -1121,19 +1124,22 @@ stage of run 24, before routing, so they are estimates.
    * - Bank, ``clk`` pin to its macros
      - up to 30 ps ahead of the registers
      - 203 to 281 ps, tag way 3 61.6 ps ahead of the registers' mean
-   * - Top, ``clk`` pin to its own flip-flops, mean
+   * - Top, ``clk`` pin to its own flip-flops
      - 575 ps (balanced to the bank registers)
-     - 681 ps
+     - 631.6 to 677.5 ps
    * - Whole block, ``clk`` pin to any flip-flop or macro
      - 640 ps
-     - about 725 ps (427 + 298)
+     - 767.8 ps, a register of bank 2's fill queue
 
 Both trees are longer than planned. The bank's tree gives 246 ps at its port
-registers against 230, and the top's H reaches the bank pins at 427 ps because
-the router puts its trunks on M2 to M7, where the balance first priced them on
-M6 and M7 (341 ps). The sum misses the 640 ps limit by about 85 ps. A trunk
-that stays on M6 and M7 takes back about 55 ps, and the rest has to come from
-the bank's tree, whose leaf buffers drive up to 32 flip-flops each.
+registers against 230, and the top's H reaches the bank pins at 464 to 476 ps
+because the router puts its trunks on M2 to M7, where the balance first priced
+them on M6 and M7 (341 ps); the tree stage itself priced them at 427 ps. The
+sum misses the 640 ps limit by 128 ps. A trunk that stays on M6 and M7 takes
+back about 55 ps, and the rest has to come from the bank's tree, whose leaf
+buffers drive up to 32 flip-flops each. The route also moved the two sides
+apart: the banks' registers see the clock 25 to 136 ps after the top's own
+flip-flops (review row R5-5).
 
 .. list-table:: Bank ports at SS (bank run v5, whole sign-off run)
    :header-rows: 1
@@ -1151,9 +1157,10 @@ the bank's tree, whose leaf buffers drive up to 32 flip-flops each.
      - 41.65 ps
      - 36.8 ps SS, 29.1 ps TT, 26.6 ps FF
 
-The top's side of the bank ports has no routed figure yet. At its tree stage
-the top met setup within 0.7 ps and hold with 1.8 ps to spare, with the banks
-timed by their extracted views.
+On the top's side, with the banks timed by their extracted views, the routed
+top of run 26 meets setup with 3.0 ps and hold with 10.1 ps to spare after
+its ECO. Timed flat with the banks by instance, the ten worst setup and hold paths
+of each corner are all paths of the top's own ports (review row R5-5).
 
 Floorplan
 ---------
