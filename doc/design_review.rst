@@ -402,7 +402,10 @@ sign-off run. Pending means that the run does not exist yet.
        from the output register to the pin on the register's output, which
        gives 313 to 318 ps with no outside load and over 380 ps with one
        buffer. In the bank's own sign-off, timed flat with 4 fF on each
-       port, its worst slew is 257 ps.
+       port, its worst slew is 257 ps. Timed flat at the top (a query of run
+       26 at SS, no part of the checks), those bank pins switch in 195 to
+       217 ps, but 36 inputs of the buffers behind them still see 339 to
+       344 ps, at the far end of the bank's wire and the top's.
      - Open. Each such output needs a buffer beside its pin inside the bank,
        which changes the bank and its views, and the top is then built
        again from its floorplan.
