@@ -406,9 +406,11 @@ sign-off run. Pending means that the run does not exist yet.
        26 at SS, no part of the checks), those bank pins switch in 195 to
        217 ps, but 36 inputs of the buffers behind them still see 339 to
        344 ps, at the far end of the bank's wire and the top's.
-     - Open. Each such output needs a buffer beside its pin inside the bank,
-       which changes the bank and its views, and the top is then built
-       again from its floorplan.
+     - Open. The drivers of these outputs stand some 123 um from their pins
+       on the north edge (``rsp_data[164]`` from a buffer at y = 73.4 um, on
+       bank run v5). Each such output needs a buffer beside its pin inside
+       the bank, which changes the bank and its views, and the top is then
+       built again from its floorplan.
      - ECO of top run 26; bank sign-off of run v5.
    * - R5-5
      - medium
