@@ -799,3 +799,37 @@ Not run or not checked
   partitions (136.3 ps against 120) are as in run 25; the ECO does not touch
   the tree.
 - The flow's own equivalence step was not run on the final netlist.
+
+
+Run 27: top flops balanced to the routed bank latency (trial, not kept)
+-----------------------------------------------------------------------
+
+Run 27 tried the cause of review row R5-5 on the placement of run 24. The
+balance of the tree asked for the top's flip-flops 321 ps after the bank
+pins, in place of 250 ps, so that they would meet the banks' registers as
+routed in run 26 (71 ps later on average). The run was made in a trial
+folder with the stage runner:
+
+.. code-block:: sh
+
+   python3 flow/flow.py highworth_l1 --build build/dev/r27 --set BANK_CLOCK_LATENCY=321
+
+.. code-block:: text
+
+   clock balance: bank pins 426.9 ps, top registers 743.5 ps, gap 4.4 ps after 12 delay buffers
+   tree stage:   flow-check: setup_wns_ps = -5.1     flow-check: hold_wns_ps = 0.8
+   route stage:  flow-check: setup_wns_ps = -95.5    flow-check: hold_wns_ps = 6.1
+   eco start: setup -95.5 ps, hold 6.1 ps, hold buffers 15.94% of the cell area
+   hold trim: 46094 of 63739 hold buffers in 14713 chains may go
+   [INFO RCX-0911] Round 3 kept: setup slack -84.746, total -10403.657, hold slack 10.132, pins at or over limits 211.
+   flow-check: setup_wns_ps = -84.7
+
+The ECO stopped at -84.7 ps. The worst paths now lie inside the top, from
+the response buffers' read selects and entries to the east group registers
+of the lanes (``buffer[3].u_response_buffer.read_select[15]`` to
+``lane[0].u_east_group.u_main.q[331]``), which the later clock of the top's
+own flops does not change, so the new tree and its route placed and wired
+that stretch worse. The hold buffers after the trim were 4.79% of the cell
+area. Four rounds of repair did not gain on those paths (-84.746 ps after
+rounds 1 and 3). The setting was not kept, and run 26 stays the top's
+layout. The flat checks were not run on this trial.

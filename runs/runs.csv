@@ -51,3 +51,4 @@ route_25,highworth_l1,route,-93.5,-41148.1,3.2,0,0,270229,"tree stage of run 24 
 finish_25,highworth_l1,finish,-93.5,-41148.1,3.2,,0,270229,"extraction clean; hold buffers 13.35% of cell area; 202 pins over the slew limit; GDS with all eight banks and views written"
 eco_26,highworth_l1,eco,3.0,0.0,10.1,,0,267566,"ECO on the routed database of run 25: 32962 of 51200 hold buffers trimmed where both corners keep 25 ps of hold, 4 rounds of repair on extracted wires; 0 router violations, 0 wiring faults; 204 pins over the slew limit (bank outputs)"
 finish_26,highworth_l1,finish,3.0,0.0,10.1,,0,267566,"hold +22.7 ps SS; 165377 cells, hold buffers 5.11% of cell area, SLVT 22.5%; GDS 809 s and views written"
+eco_27,highworth_l1,eco,-84.7,-10403.7,10.1,,0,,"trial: BANK_CLOCK_LATENCY 321 (was 250) at the tree stage of placement 24; route -95.5 ps; ECO trim 46094 of 63739 hold buffers; worst paths top-internal, response buffer read select to east group; not kept"
