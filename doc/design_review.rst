@@ -426,8 +426,11 @@ sign-off run. Pending means that the run does not exist yet.
        flow and sign-off, which time the banks by their views, read +3.0 ps
        and +10.1 ps.
      - Open. The balance must use the routed bank latency, which comes with
-       the trunk held on M6 and M7 (R5-2). A trial trim that kept the hold
+       the trunk held on M6 and M7 (R5-2). Trial run 27 asked for 321 ps in
+       place of 250 behind the bank pins and ended its ECO at -84.7 ps on
+       paths inside the top, so it was not kept. A trial trim that kept the hold
        buffers on every path to an output port removed 23,594 in place of
        32,962, which we estimate at 7.2% of the cell area, over the 7%
        limit, so run 26 trims them too.
-     - Flat timing on top run 26; the project's clock check on top run 26.
+     - Flat timing on top run 26; the project's clock check on top run 26;
+       trial top run 27.
