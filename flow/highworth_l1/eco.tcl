@@ -5,3 +5,8 @@
 # repairs on extracted wires then run this many rounds.
 set ECO_HOLD_TRIM_MARGIN 25.0
 set ECO_REPAIR_ROUNDS 4
+
+# The reset synchronisers' test bypass muxes, which synthesis maps with the
+# reset pin in a consensus term; the ECO rebuilds them as AO22 so that
+# test_mode = 0 blocks the reset pin (reset_bypass.tcl).
+set ECO_RESET_BYPASS_NETS {u_fabric_reset_sync.copy[0].select_n u_reset_sync.copy[1].select_n}

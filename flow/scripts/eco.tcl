@@ -2,6 +2,7 @@ source [file join $::env(FLOW_ROOT) flow scripts load.tcl]
 source [file join $::env(FLOW_ROOT) flow scripts checks.tcl]
 source [file join $::env(FLOW_ROOT) flow scripts corners.tcl]
 source [file join $::env(FLOW_ROOT) flow scripts hold_trim.tcl]
+source [file join $::env(FLOW_ROOT) flow scripts reset_bypass.tcl]
 source [file join $::env(FLOW_ROOT) tools pnr.tcl]
 source [file join $::env(FLOW_ROOT) flow $::env(LEVEL) eco.tcl]
 
@@ -25,14 +26,24 @@ puts [format "eco start: setup %.1f ps, hold %.1f ps, hold buffers %.2f%% of the
   [sta::worst_slack -max] [sta::worst_slack -min] [hold_area_share $HOLD_BUFFER_NAMES]]
 report_tns -digits 1
 
-# HOLD BUFFER TRIM
-# Hold buffers that the extracted timing no longer needs come out; their nets
-# are routed again, globally and then in detail.
+# HOLD BUFFER TRIM AND GATE EDITS
+# Hold buffers that the extracted timing no longer needs come out, and the
+# reset bypass muxes that the level names are rebuilt (reset_bypass.tcl);
+# the nets that they touch are routed again, globally and then in detail.
 set drc_report $reports/eco_drc.rpt
 set trim [hold_buffers_to_trim $HOLD_BUFFER_NAMES [string tolower $REPAIR_CORNERS] $ECO_HOLD_TRIM_MARGIN]
-if {[llength $trim]} {
+if {![info exists ECO_RESET_BYPASS_NETS]} {
+  set ECO_RESET_BYPASS_NETS {}
+}
+if {[llength $trim] || [llength $ECO_RESET_BYPASS_NETS]} {
   global_route -start_incremental
-  remove_hold_buffers $trim
+  if {[llength $trim]} {
+    remove_hold_buffers $trim
+  }
+  if {[llength $ECO_RESET_BYPASS_NETS]} {
+    rebuild_reset_bypass $ECO_RESET_BYPASS_NETS
+    global_connect
+  }
   global_route -end_incremental
   set stop_file [file join $::env(RESULTS_DIR) detailed_route.stop]
   file delete $stop_file
