@@ -833,3 +833,83 @@ that stretch worse. The hold buffers after the trim were 4.79% of the cell
 area. Four rounds of repair did not gain on those paths (-84.746 ps after
 rounds 1 and 3). The setting was not kept, and run 26 stays the top's
 layout. The flat checks were not run on this trial.
+
+Run 28: reset bypass muxes rebuilt in the ECO
+---------------------------------------------
+
+A whole sign-off run on run 26 failed its ``crossings`` check: the reset pin
+``rst_n`` reached the enables of the port clock gates (``u_port0`` and
+``u_port1``, main and skid), the port and bank-station flops, the arbiter
+and the control reset register without passing a synchroniser. That run was
+stopped with the session before its verdict, so none of its figures are
+recorded in ``signoff.csv``.
+
+Cause
+~~~~~
+
+Synthesis mapped each reset synchroniser's test bypass
+(``select_n = test_mode ? rst_n : second``) as one OA222 that keeps the
+consensus term:
+
+.. code-block:: text
+
+   OA222x2 _110458_ -> u_fabric_reset_sync.copy[0].select_n
+     A1 ~test_mode  A2 rst_n     (~tm | rst)
+     B1 test_mode   B2 second    (tm | second)
+     C1 rst_n       C2 second    (rst | second)
+
+With ``test_mode`` held at 0 the gate still has ``rst_n`` on its C1 input,
+so a structural trace of the reset passes it. ``_110460_`` drives
+``u_reset_sync.copy[1].select_n`` in the same way; synthesis merged
+``copy[0]`` of that synchroniser into ``copy[1]``.
+
+Change
+~~~~~~
+
+The ECO stage rebuilds both gates as ``AO22x2`` of the same threshold
+flavour at the same origin, ``Y = tm & rst | ~tm & second``, the same
+function without the consensus term, so that ``test_mode = 0`` blocks the
+reset pin (``flow/scripts/reset_bypass.tcl``, nets named in
+``flow/highworth_l1/eco.tcl``). The script checks each gate's pins before
+the swap (A2 and C1 on one net, B2 and C2 on one net, A1 the inverse of B1
+through buffers) and refuses a net that no OA222 drives; that refusal was
+seen on ``rst_n``. The reset repeater net is dont_touch and is opened for the
+swap only. The five nets of each gate lose their wires and are routed again
+with the hold trim's nets.
+
+The bank was rebuilt from a clean build folder in the same session and the
+top's route stage repeated run 25 exactly (setup -93.5 ps, hold +3.2 ps,
+0 violations).
+
+.. code-block:: text
+
+   eco start: setup -93.5 ps, hold 3.2 ps, hold buffers 13.35% of the cell area
+   hold trim: 32962 of 51200 hold buffers in 13045 chains may go
+   reset bypass: _110458_ on u_fabric_reset_sync.copy[0].select_n: OA222x2 -> AO22x2_ASAP7_75t_L
+   reset bypass: _110460_ on u_reset_sync.copy[1].select_n: OA222x2 -> AO22x2_ASAP7_75t_SL
+   eco trimmed: setup -71.9 ps, hold -1.7 ps, hold buffers 5.12% of the cell area
+   Round 4 kept: setup slack 0.086, total 0.000, hold slack 10.104, pins at or over limits 208.
+   flow-check: setup_wns_ps = 0.1     flow-check: hold_wns_ps = 10.1
+   flow-check: router_violations = 0  flow-check: wiring_faults = 0
+   finish: cells: 165297, area 29830.5 um2, SLVT 22.2%, hold buffers 1541.1 um2 (5.17% of the area)
+   GDS 493 s; views one corner a session (17, 16, 15 s)
+
+Results
+~~~~~~~
+
+``signoff run signoff/highworth_l1.toml --only crossings`` on run 28:
+
+.. code-block:: text
+
+   PASS  crossings    3 of 3 items passed, 451 s
+           note: mode shift only shifts scan chains, and was not searched
+
+Setup at SS is +0.1 ps (run 26: +3.0 ps), hold +10.1 ps at FF; 204 pins
+stay over the 320 ps slew limit, the bank outputs of review row R5-4 and the
+wire buffers behind them (worst ``u_bank7/rsp_data[164]``, 394.7 ps). The
+own checks on run 28: hold buffers 5.17% of the cell area and SLVT 22.24%
+of the cells (pass); latest clock pin 770.1 ps, skew 95.1 ps in each bank,
+138.6 ps across partitions, bank pins 466.3 to 478.4 ps, spread 12.1 ps
+(``make check-cells-highworth_l1 check-clock-highworth_l1``). Run 28
+replaces run 26 as the top's layout; the picture of its ECO is
+``highworth_l1_eco.png`` in this folder.

@@ -52,3 +52,5 @@ finish_25,highworth_l1,finish,-93.5,-41148.1,3.2,,0,270229,"extraction clean; ho
 eco_26,highworth_l1,eco,3.0,0.0,10.1,,0,267566,"ECO on the routed database of run 25: 32962 of 51200 hold buffers trimmed where both corners keep 25 ps of hold, 4 rounds of repair on extracted wires; 0 router violations, 0 wiring faults; 204 pins over the slew limit (bank outputs)"
 finish_26,highworth_l1,finish,3.0,0.0,10.1,,0,267566,"hold +22.7 ps SS; 165377 cells, hold buffers 5.11% of cell area, SLVT 22.5%; GDS 809 s and views written"
 eco_27,highworth_l1,eco,-84.7,-10403.7,10.1,,0,,"trial: BANK_CLOCK_LATENCY 321 (was 250) at the tree stage of placement 24; route -95.5 ps; ECO trim 46094 of 63739 hold buffers; worst paths top-internal, response buffer read select to east group; not kept"
+eco_28,highworth_l1,eco,0.1,0.0,10.1,,0,267513,"ECO of run 26 on the same route (repeated exactly), plus the two reset bypass OA222 gates rebuilt as AO22 so that test_mode = 0 blocks rst_n; 0 router violations, 0 wiring faults; 204 pins over the slew limit; sign-off crossings 3/3 pass"
+finish_28,highworth_l1,finish,0.1,0.0,10.1,,0,267513,"165297 cells, hold buffers 5.17% of cell area, SLVT 22.24%; GDS 493 s and views written; latest clock pin 770.1 ps, skew across 138.6 ps"
