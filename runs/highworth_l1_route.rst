@@ -913,3 +913,15 @@ of the cells (pass); latest clock pin 770.1 ps, skew 95.1 ps in each bank,
 (``make check-cells-highworth_l1 check-clock-highworth_l1``). Run 28
 replaces run 26 as the top's layout; the picture of its ECO is
 ``highworth_l1_eco.png`` in this folder.
+
+Own checks on run 28 with bank v5 (same session): scan shift passes on all
+8 chains (16,285 to 16,301 flops), the four-state reset check passes (ready
+in cycle 71); flat timing reads -44.3 ps setup at SS in func on input ports
+(``fab_fill_data[297]`` to the fill beat register), hold -51.1 ps at SS and
+-65.6 ps at FF on output ports (``u_port0.ready`` to ``req0_ready``), the
+same cause as on run 26 (review row R5-5). It also finds 9 unconstrained
+endpoints in the shift mode, which run 26 did not have: with the bypass now
+an AO22, ``test_mode = 1`` leaves ``rst_n`` the only source of
+``control_rst_n`` and the bank stations' reset registers, and the SDC gives
+``rst_n`` no input delay in shift. That is listed in ``signoff/pending`` as
+``flat/highworth_l1/constrained``.

@@ -10,13 +10,14 @@ rest. The top level `highworth_l1` holds the ports, the crossbars, the fabric
 interface and eight copies of the hardened bank partition `l1_bank`, which holds
 8 data SRAMs and 4 tag SRAMs: 96 SRAMs in all.
 
-![Routed top level after its ECO, run 26](runs/highworth_l1_eco.png)
+![Routed top level after its ECO, run 28](runs/highworth_l1_eco.png)
 
 **Status: the bank is signed off, the top is not.** The RTL is frozen
 (commit 7f222e6). The bank partition `l1_bank` is routed, streamed and signed
 off: SIGNOFF PASS in a whole, recorded run on bank run v5 (`runs/signoff.csv`).
 The top is routed clean, and an ECO on its routed database closes setup at SS
-(+3.0 ps, hold +10.1 ps at FF, top run 26). It misses the insertion-delay
+(+0.1 ps, hold +10.1 ps at FF, top run 28) and rebuilds the reset bypass
+gates, so that sign-off's crossings check passes on the top. It misses the insertion-delay
 limit, the skew across partitions and the slew limit at some bank outputs,
 and flat timing with the banks by instance reads its ports worse than the
 flow does. The table gives each target against the last measured figure and
@@ -34,17 +35,17 @@ the run that made it. Open items are listed in `signoff/pending`; runs are in
 | Bank hold slack | at least 0 | +28.3 ps SS, +18.7 TT, +9.4 FF | same |
 | Bank static IR drop | 1.0% | 0.56% VDD, 0.57% VSS | same |
 | Bank clock slew at TT | 60 ps | 40.8 ps | same |
-| Top setup slack at SS | at least 0 | +8.6 ps placed (run 24); -0.7 ps after the tree; -93.5 ps routed; +3.0 ps after the ECO | top runs 24, 25 and 26, `runs/highworth_l1_route.rst` |
-| Top hold slack | at least 0 | +22.7 ps SS, +10.1 ps FF after the ECO | top run 26 |
-| Top routing | no violations | 0 router violations, 0 wiring faults | top runs 25 and 26 |
-| Top slew | at most 320 ps | 204 pins over, up to 393 ps: bank outputs by the bank's timing view, and the buffers behind them (missed, review row R5-4) | top run 26 |
-| Insertion delay, clock pin to every flop and SRAM | at most 640 ps | 767.8 ps flat (missed) | `make check-clock-highworth_l1` on top run 26 with bank v5 |
-| Skew within a partition, across the block | 60 ps, 120 ps | 95.1 ps in each bank, tag way 3 61.6 ps early; 136.3 ps across (both missed); top flops 46.0 ps | `make check-clock-highworth_l1` on top run 26 |
-| Hold buffers | under 7% of cell area | bank 5.67%; top 5.11% | `make check-cells-LEVEL` on bank v5 and top run 26 |
-| SLVT cells | at most 25% | bank 11.24%; top 22.50% | same |
-| Flat setup and hold, SS and FF, both modes | at least 0 | bank alone +23.3 ps setup SS, +10.1 ps hold FF; top with 8 banks -37.6 ps setup SS func at input ports, hold -49.2 ps SS and -64.0 ps FF at output ports (missed; the banks move the ports' clock reference, review row R5-5) | `make check-flat-LEVEL` on bank v5 and top run 26 |
-| Scan shift through every chain | every chain | bank 2 of 2 (5,279 and 5,272 flops); top 8 of 8 (16,285 to 16,301 flops through the banks) | `make scan-LEVEL` on bank v5 and top run 26 |
-| No unknown control output after reset | none | none at either level; top ready 71 cycles after reset, fill credits in cycles 72 to 79 | `make reset-x-LEVEL` on bank v5 and top run 26 |
+| Top setup slack at SS | at least 0 | +8.6 ps placed (run 24); -0.7 ps after the tree; -93.5 ps routed; +0.1 ps after the ECO | top runs 24, 25 (route repeated in run 28) and 28, `runs/highworth_l1_route.rst` |
+| Top hold slack | at least 0 | +10.1 ps FF after the ECO | top run 28 |
+| Top routing | no violations | 0 router violations, 0 wiring faults | top runs 25 and 28 |
+| Top slew | at most 320 ps | 204 pins over, up to 394.7 ps: bank outputs by the bank's timing view, and the buffers behind them (missed, review row R5-4) | top run 28 |
+| Insertion delay, clock pin to every flop and SRAM | at most 640 ps | 770.1 ps flat (missed) | `make check-clock-highworth_l1` on top run 28 with bank v5 |
+| Skew within a partition, across the block | 60 ps, 120 ps | 95.1 ps in each bank, tag way 3 61.6 ps early; 138.6 ps across (both missed) | `make check-clock-highworth_l1` on top run 28 |
+| Hold buffers | under 7% of cell area | bank 5.67%; top 5.17% | `make check-cells-LEVEL` on bank v5 and top run 28 |
+| SLVT cells | at most 25% | bank 11.24%; top 22.24% | same |
+| Flat setup and hold, SS and FF, both modes | at least 0 | bank alone +23.3 ps setup SS, +10.1 ps hold FF; top with 8 banks -44.3 ps setup SS func at input ports, hold -51.1 ps SS and -65.6 ps FF at output ports (missed; the banks move the ports' clock reference, review row R5-5); 9 unconstrained reset endpoints in shift | `make check-flat-LEVEL` on bank v5 and top run 28 |
+| Scan shift through every chain | every chain | bank 2 of 2 (5,279 and 5,272 flops); top 8 of 8 (16,285 to 16,301 flops through the banks) | `make scan-LEVEL` on bank v5 and top run 28 |
+| No unknown control output after reset | none | none at either level; top ready 71 cycles after reset, fill credits in cycles 72 to 79 | `make reset-x-LEVEL` on bank v5 and top run 28 |
 | Cells | about 290,000 | 8 x 29,825 + 89,434 = 328,034 synthesized | synthesis by the flow, RTL 7f222e6 |
 | Die outline | derived | 842.4 x 526.5 um, 443,524 um² | `doc/plan.rst`, RTL freeze |
 
