@@ -11,7 +11,7 @@ that review. Rows R2-1 to R2-3 come from a second review, done the same way, of
 the bank's ordering, replay and ECC rules once the micro-architecture was set.
 Rows R3-1 to R3-5 were found while the design specification was derived.
 Rows R4-1 to R4-6 come from the protocol model check and from the first
-synthesis and placement of both levels, and rows R5-1 to R5-5 from the clock
+synthesis and placement of both levels, and rows R5-1 to R5-6 from the clock
 trees, the routes, the ECO and the project's own checks.
 
 The last column names a run of the top-level testbench (``+test=NAME``), a
@@ -434,3 +434,20 @@ sign-off run. Pending means that the run does not exist yet.
        limit, so run 26 trims them too.
      - Flat timing on top run 26; the project's clock check on top run 26;
        trial top run 27.
+   * - R5-6
+     - high
+     - Synthesis mapped each reset synchroniser's test bypass
+       (``test_mode ? rst_n : second``) at the top as an OA222 that keeps the
+       consensus term ``rst_n | second``. With ``test_mode`` held at 0 the
+       reset pin still enters the gate, so sign-off's crossings check traced
+       ``rst_n`` unsynchronised to the port clock-gate enables, the bank
+       stations' reset registers, the arbiter and ``control_rst_n`` (whole
+       sign-off run on top run 26, stopped before its verdict).
+     - Fixed in the ECO stage: both gates are rebuilt as the equal AO22
+       (``tm & rst | ~tm & second``) after a check of their pins
+       (``flow/scripts/reset_bypass.tcl``). The same gate in shift mode now
+       leaves ``rst_n`` the only source of nine reset registers, which the
+       SDC does not time in shift (listed as
+       ``flat/highworth_l1/constrained``).
+     - Sign-off crossings on top run 28: 3 of 3 pass; flat timing on top
+       run 28.
