@@ -925,3 +925,32 @@ an AO22, ``test_mode = 1`` leaves ``rst_n`` the only source of
 ``control_rst_n`` and the bank stations' reset registers, and the SDC gives
 ``rst_n`` no input delay in shift. That is listed in ``signoff/pending`` as
 ``flat/highworth_l1/constrained``.
+
+Whole sign-off run on run 28 (stopped out of memory)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/highworth_l1.toml -j 2 --record`` on run 28 with
+bank v5 started at 16:37 and printed these verdicts before the kernel ended
+its main process out of memory at about 17:51 (30.7 GB resident, with a
+mutant's synthesis beside it on the 47 GB machine):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 167 s
+   PASS  structure    7 of 7 items passed, 196 s
+   PASS  design       14 of 14 items passed, 207 s
+   PASS  equiv        6 of 6 items passed, 516 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  rtl          6 of 6 items passed, 3326 s
+   PASS  coverage     3 of 3 items passed, 3403 s
+   PASS  bench        15 of 15 items passed, 3886 s
+   PASS  placement    4 of 4 items passed, 4074 s
+   PASS  gatesim      24 of 24 items passed, 4609 s
+
+The run gave no verdict and wrote no report, so nothing of it is in
+``signoff.csv``. Mutants, grid, routing, power, ir, drc, lvs, corners,
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels,
+goals and faults have not been judged on the routed top. The crossings
+check passed in a run of its own on the same layout (above). The next whole
+run takes one job (``-j 1``) and nothing else on the machine.

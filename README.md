@@ -17,7 +17,11 @@ interface and eight copies of the hardened bank partition `l1_bank`, which holds
 off: SIGNOFF PASS in a whole, recorded run on bank run v5 (`runs/signoff.csv`).
 The top is routed clean, and an ECO on its routed database closes setup at SS
 (+0.1 ps, hold +10.1 ps at FF, top run 28) and rebuilds the reset bypass
-gates, so that sign-off's crossings check passes on the top. It misses the insertion-delay
+gates, so that sign-off's crossings check passes on the top. No whole
+sign-off run of the routed top has given a verdict yet: the last one, on
+run 28, passed lock, size, structure, design, equiv, rtl, coverage, bench,
+placement and gatesim and was then stopped out of memory
+(`runs/highworth_l1_route.rst`, run 28). It misses the insertion-delay
 limit, the skew across partitions and the slew limit at some bank outputs,
 and flat timing with the banks by instance reads its ports worse than the
 flow does. The table gives each target against the last measured figure and
