@@ -931,7 +931,7 @@ Whole sign-off run on run 28 (stopped out of memory)
 
 ``signoff run signoff/highworth_l1.toml -j 2 --record`` on run 28 with
 bank v5 started at 16:37 and printed these verdicts before the kernel ended
-its main process out of memory at about 17:51 (30.7 GB resident, with a
+its main process out of memory at about 18:00 (30.7 GB resident, with a
 mutant's synthesis beside it on the 47 GB machine):
 
 .. code-block:: text
