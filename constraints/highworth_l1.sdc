@@ -98,6 +98,16 @@ port_budget {scan_en test_mode scan_in* scan_out*} 300 330
 set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
 # The release is synchronised, so rst_n has no hold check.
 set_false_path -hold -from [get_ports rst_n]
+# In scan shift, test_mode selects rst_n in place of each synchroniser's
+# second stage, so rst_n is the only source of the reset registers' D pins
+# (control_rst_n and the bank stations' bank_rst_n and column_rst_n). A path
+# delay counts only from a startpoint with an arrival: the zero input delay
+# gives rst_n one, so that the one-period bound above reaches those D pins.
+# The functional mode has no such path and keeps rst_n without a budget.
+if {$sdc_mode eq "shift"} {
+  set_input_delay -clock clk -max 0 [get_ports rst_n]
+  set_input_delay -clock clk -min 0 [get_ports rst_n]
+}
 # The ready and valid outputs must fall within one period (833 ps) of rst_n
 # falling, without a clock edge. A max delay to an output port is timed with
 # the port's output delay subtracted, but that budget counts from a clock edge,

@@ -446,8 +446,9 @@ sign-off run. Pending means that the run does not exist yet.
      - Fixed in the ECO stage: both gates are rebuilt as the equal AO22
        (``tm & rst | ~tm & second``) after a check of their pins
        (``flow/scripts/reset_bypass.tcl``). The same gate in shift mode now
-       leaves ``rst_n`` the only source of nine reset registers, which the
-       SDC does not time in shift (listed as
-       ``flat/highworth_l1/constrained``).
+       leaves ``rst_n`` the only source of nine reset registers. The shift
+       mode of the SDC gives ``rst_n`` a zero input delay, so that its
+       one-period bound reaches them.
      - Sign-off crossings on top run 28: 3 of 3 pass; flat timing on top
-       run 28.
+       run 28 rebuilt with the shift reset budget (0 unconstrained
+       endpoints).
