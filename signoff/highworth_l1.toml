@@ -1,5 +1,8 @@
 include = "signoff/highworth_l1.limits.toml"
 design = "designs/highworth_l1.json"
+# The top's DRC reads the eight banks' layouts too, which can outlast the
+# stock time-out, so every tool's time-out is doubled.
+patience = 2
 
 [files]
 synth = "build/highworth_l1/1_synth.v"
