@@ -8,5 +8,6 @@ set ECO_REPAIR_ROUNDS 4
 
 # The reset synchronisers' test bypass muxes, which synthesis maps with the
 # reset pin in a consensus term; the ECO rebuilds them as AO22 so that
-# test_mode = 0 blocks the reset pin (reset_bypass.tcl).
-set ECO_RESET_BYPASS_NETS {u_fabric_reset_sync.copy[0].select_n u_reset_sync.copy[1].select_n}
+# test_mode = 0 blocks the reset pin (reset_bypass.tcl). Synthesis merges each
+# synchroniser's copies and keeps one index or the other.
+set ECO_RESET_BYPASS_NETS {u_fabric_reset_sync.copy*.select_n u_reset_sync.copy*.select_n}

@@ -9,7 +9,9 @@
 # AO22, Y = tm & rst | ~tm & second, has the reset pin behind test_mode
 # alone, and test_mode = 0 blocks it.
 #
-# Each named net must be driven by such an OA222, whose pins are checked
+# Each pattern must match at least one net, since synthesis keeps one of the
+# synchroniser's equal copies under either index. Every net that it matches
+# must be driven by such an OA222, whose pins are checked
 # before the gate is changed: A2 and C1 on one net (the reset), B2 and C2 on
 # one net (the second stage), and A1 the inverse of B1 (test mode), each
 # traced back through buffers and inverters to one source net. The AO22 takes the OA222's place, origin and orientation and
@@ -40,15 +42,25 @@ proc reset_bypass_source {net} {
   return [list $net $inversions]
 }
 
-proc rebuild_reset_bypass {net_names} {
+proc rebuild_reset_bypass {patterns} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set cleared {}
-  foreach name $net_names {
-    set out [$block findNet $name]
-    if {$out eq "NULL"} {
-      error "reset bypass: no net $name"
+  set outs {}
+  foreach pattern $patterns {
+    set found 0
+    foreach net [$block getNets] {
+      if {[string match $pattern [$net getName]]} {
+        lappend outs $net
+        incr found
+      }
     }
+    if {!$found} {
+      error "reset bypass: no net matches $pattern"
+    }
+  }
+  foreach out $outs {
+    set name [$out getName]
     set driver [$out getFirstOutput]
     if {$driver eq "NULL"} {
       error "reset bypass: net $name has no driver"
