@@ -49,9 +49,9 @@ proc rebuild_reset_bypass {patterns} {
   set outs {}
   foreach pattern $patterns {
     set found 0
-    foreach net [$block getNets] {
-      if {[string match $pattern [$net getName]]} {
-        lappend outs $net
+    foreach candidate [$block getNets] {
+      if {[string match $pattern [$candidate getName]]} {
+        lappend outs $candidate
         incr found
       }
     }
