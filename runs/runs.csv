@@ -54,3 +54,5 @@ finish_26,highworth_l1,finish,3.0,0.0,10.1,,0,267566,"hold +22.7 ps SS; 165377 c
 eco_27,highworth_l1,eco,-84.7,-10403.7,10.1,,0,,"trial: BANK_CLOCK_LATENCY 321 (was 250) at the tree stage of placement 24; route -95.5 ps; ECO trim 46094 of 63739 hold buffers; worst paths top-internal, response buffer read select to east group; not kept"
 eco_28,highworth_l1,eco,0.1,0.0,10.1,,0,267513,"ECO of run 26 on the same route (repeated exactly), plus the two reset bypass OA222 gates rebuilt as AO22 so that test_mode = 0 blocks rst_n; 0 router violations, 0 wiring faults; 204 pins over the slew limit; sign-off crossings 3/3 pass"
 finish_28,highworth_l1,finish,0.1,0.0,10.1,,0,267513,"165297 cells, hold buffers 5.17% of cell area, SLVT 22.24%; GDS 493 s and views written; latest clock pin 770.1 ps, skew across 138.6 ps"
+eco_30,highworth_l1,eco,0.1,0.0,4.3,,0,268001,"ECO of the same route (run 25) with sign-off margins: hold uncertainty 25 ps at the bank clock pins, setup margin 8 ps, 6 rounds; hold buffers that drive a port kept (32 outputs); 0 router violations, 0 wiring faults; 208 pins over limits"
+finish_30,highworth_l1,finish,0.1,0.0,4.3,,0,268001,"170687 cells, hold buffers 6.51% of cell area, SLVT 21.7%"

@@ -4,10 +4,14 @@ design = "designs/highworth_l1.json"
 # stock time-out, so every tool's time-out is doubled.
 patience = 2
 
+# A trial build of the top can be judged in place with -D build=FOLDER.
+[vars]
+build = "build/highworth_l1"
+
 [files]
-synth = "build/highworth_l1/1_synth.v"
-def = "build/highworth_l1/6_final.def"
-gds = "build/highworth_l1/6_final.gds"
+synth = "$build/1_synth.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
 
 # MACROS
 [[macro]]

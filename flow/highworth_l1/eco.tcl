@@ -4,10 +4,18 @@
 # needs are taken out where every scene keeps this hold slack (ps); the
 # repairs on extracted wires then run this many rounds.
 set ECO_HOLD_TRIM_MARGIN 25.0
-set ECO_REPAIR_ROUNDS 4
+set ECO_REPAIR_ROUNDS 6
 
 # The reset synchronisers' test bypass muxes, which synthesis maps with the
 # reset pin in a consensus term; the ECO rebuilds them as AO22 so that
 # test_mode = 0 blocks the reset pin (reset_bypass.tcl). Synthesis merges each
 # synchroniser's copies and keeps one index or the other.
 set ECO_RESET_BYPASS_NETS {u_fabric_reset_sync.copy*.select_n u_reset_sync.copy*.select_n}
+
+# Sign-off's extraction gives the via stacks of the bank clock trunk more
+# resistance than this stage's, and put u_bank1/clk 16.7 ps later at FF
+# (363.6 against 346.9 ps, top run 28). Hold at the bank inputs missed by
+# 5.3 ps there, so those captures take 17 ps more than the SDC's 8 ps of hold
+# uncertainty. Setup at SS read 4.6 ps worse in sign-off, from bank outputs.
+set ECO_CAPTURE_HOLD {u_bank*/clk 25}
+set ECO_SETUP_MARGIN 8

@@ -20,6 +20,19 @@ if {[info exists FASTROUTE_TCL]} {
   source $FASTROUTE_TCL
 }
 
+# SIGN-OFF MARGINS
+# The extraction here prices the via stacks of the long clock trunks lower
+# than sign-off's does. A level may give the clock pins at the far end of
+# such trunks a larger hold uncertainty (ECO_CAPTURE_HOLD, pins and ps), and
+# the repairs a setup margin of their own (ECO_SETUP_MARGIN, ps).
+if {[info exists ECO_CAPTURE_HOLD]} {
+  lassign $ECO_CAPTURE_HOLD pattern uncertainty
+  set_clock_uncertainty -hold $uncertainty [get_pins $pattern]
+}
+if {![info exists ECO_SETUP_MARGIN]} {
+  set ECO_SETUP_MARGIN $SETUP_SLACK_MARGIN
+}
+
 # EXTRACTION
 extract_parasitics -ext_model_file $RCX_RULES {*}[extraction_options]
 puts [format "eco start: setup %.1f ps, hold %.1f ps, hold buffers %.2f%% of the cell area" \
@@ -55,9 +68,25 @@ if {[llength $trim] || [llength $ECO_RESET_BYPASS_NETS]} {
   report_tns -digits 1
 }
 
+# OUTPUT PORT BUFFERS
+# Sign-off wants a buffer between logic and every port. The trim keeps a hold
+# buffer that drives an output, and the repairs must not fold it away.
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  if {[regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    set_dont_touch [get_cells [[$driver getInst] getName]]
+    incr kept
+  }
+}
+puts "output port buffers kept: $kept"
+
 # REPAIR ON EXTRACTED WIRES
 if {$ECO_REPAIR_ROUNDS > 0} {
-  repair_on_extracted_wires $ECO_REPAIR_ROUNDS $SETUP_SLACK_MARGIN $HOLD_SLACK_MARGIN \
+  repair_on_extracted_wires $ECO_REPAIR_ROUNDS $ECO_SETUP_MARGIN $HOLD_SLACK_MARGIN \
     $RCX_RULES $drc_report
 }
 

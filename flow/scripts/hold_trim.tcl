@@ -78,7 +78,14 @@ proc hold_buffers_to_trim {pattern scenes margin} {
     }
     if {$timing eq ""} continue
     set spent [lrepeat [llength $scenes] 0.0]
-    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    # A buffer that drives a port stays, since sign-off wants a buffer
+    # between logic and every port, and the chain's logic may end there.
+    set last [expr {[llength $chain] - 1}]
+    set out [[[lindex $chain $last] findITerm Y] getNet]
+    if {$out ne "NULL" && [llength [$out getBTerms]] > 0} {
+      incr last -1
+    }
+    for {set index $last} {$index >= 0} {incr index -1} {
       set name [[lindex $chain $index] getName]
       set delays {}
       set fits 1
