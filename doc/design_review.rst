@@ -11,7 +11,7 @@ that review. Rows R2-1 to R2-3 come from a second review, done the same way, of
 the bank's ordering, replay and ECC rules once the micro-architecture was set.
 Rows R3-1 to R3-5 were found while the design specification was derived.
 Rows R4-1 to R4-6 come from the protocol model check and from the first
-synthesis and placement of both levels, and rows R5-1 to R5-6 from the clock
+synthesis and placement of both levels, and rows R5-1 to R5-8 from the clock
 trees, the routes, the ECO and the project's own checks.
 
 The last column names a run of the top-level testbench (``+test=NAME``), a
@@ -452,3 +452,29 @@ sign-off run. Pending means that the run does not exist yet.
      - Sign-off crossings on top run 28: 3 of 3 pass; flat timing on top
        run 28 rebuilt with the shift reset budget (0 unconstrained
        endpoints).
+   * - R5-7
+     - medium
+     - Sign-off's electrical check found three outputs (``req0_ready``,
+       ``rsp0_valid``, ``rsp1_valid``) driven straight by logic, the AND2 of
+       each flop with the synchronised reset. The route stage left a hold
+       buffer before each, and the ECO's hold trim took it out (whole
+       sign-off run on top run 28).
+     - Fixed in the ECO stage: the trim keeps a hold buffer that drives a
+       port, and every buffer that drives an output is kept from the
+       repairs (32 outputs on top run 30).
+     - ``signoff run --only slack,electrical`` on top run 30.
+   * - R5-8
+     - high
+     - The layout tool's extraction prices the via stacks of long wires
+       lower than sign-off's, which gives each cut of V1 to V7 a resistance
+       of 8.2 to 17.2 ohm. On top run 28 sign-off saw the bank clock pins
+       16.7 ps later at FF than the flow did, and hold at the bank inputs
+       missed by 5.3 ps (247 endpoints), and setup from the bank outputs by
+       4.5 ps at SS (21 endpoints), where the flow read +10.3 and +0.1 ps.
+       The tool ignores a cut resistance set in the database.
+     - Mitigated in the ECO stage: captures at the bank clock pins take
+       25 ps of hold uncertainty (17 ps over the SDC's), and the repairs a
+       setup margin of 8 ps. The stages before the ECO keep the gap, and
+       the bank's own views were extracted the same way.
+     - Whole sign-off run on top run 28; OpenSTA on run 28 with both
+       extractions; ``signoff run --only slack,electrical`` on top run 30.

@@ -954,3 +954,166 @@ parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels,
 goals and faults have not been judged on the routed top. The crossings
 check passed in a run of its own on the same layout (above). The next whole
 run takes one job (``-j 1``) and nothing else on the machine.
+
+Run 28 rebuilt, and a whole sign-off run
+----------------------------------------
+
+The machine was new, so both levels were built again from the committed
+files at 8 threads: bank v5 (4 threads) and the top's route stage repeated
+run 25 exactly (-93.5 ps, hold +3.2 ps), and its ECO repeated run 28
+(+0.1 ps, hold +10.1 ps, 0 router violations). The shift mode of the SDC now
+gives ``rst_n`` a zero input delay, so that its one-period bound reaches the
+nine reset registers that the bypass feeds in shift. The flat check on the
+rebuilt run 28 then finds no unconstrained endpoint (the other figures are
+those of run 28 above):
+
+.. code-block:: text
+
+   corner mode   setup WNS    setup TNS   hold WNS     hold TNS
+   SS     func       -44.3      -5813.3      -51.1      -8636.6
+   SS     shift     +157.1          0.0      -51.1      -8636.5
+   FF     func       +79.0          0.0      -65.6     -72383.5
+   FF     shift     +361.2          0.0      -65.6     -72374.3
+   PASS  flat/highworth_l1/constrained        0 warnings of check_setup over the sessions
+
+``signoff run signoff/highworth_l1.toml -j 10 --record`` on the rebuilt run 28
+started at 20:42 with nothing else of the project running at first, and a
+40 GB swap file on the machine, so that the main process (up to 29 GB) was not
+ended as before. DRC read the merged GDS in 901 windows and took most of the
+first two hours. The groups that have given a verdict:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 121 s
+   PASS  structure    7 of 7 items passed, 149 s
+   PASS  design       14 of 14 items passed, 170 s
+   PASS  rtl          6 of 6 items passed, 445 s
+   PASS  equiv        6 of 6 items passed, 448 s
+   PASS  bench        15 of 15 items passed, 457 s
+   PASS  coverage     3 of 3 items passed, 463 s
+   PASS  placement    4 of 4 items passed, 549 s
+   PASS  gatesim      24 of 24 items passed, 1346 s
+   PASS  crossings    3 of 3 items passed, 1477 s
+   PASS  mutants      2 of 2 items passed, 1618 s
+   PASS  lvs          7 of 7 items passed, 3913 s
+   PASS  drc          3 of 3 items passed, 6664 s
+   PASS  grid         7 of 7 items passed, 7512 s
+   PASS  macros       7 of 7 items passed, 7660 s
+   PASS  power        3 of 3 items passed, 8282 s
+   FAIL  electrical   6 of 13 items passed, 8939 s
+         fail slew/func/SS: 200 pins over; worst u_bank7/rsp_data[164] 0.3935 ns (at most 0.32)
+         fail slew/func/FF: 44 pins over; worst u_bank7/rsp_data[164] 0.3314 ns (at most 0.32)
+         fail port_buffers: 3 ports meet logic with no buffer or pad between: req0_ready, rsp0_valid, rsp1_valid
+   PASS  parasitics   3 of 3 items passed, 8953 s
+   FAIL  slack        39 of 42 items passed, 8960 s
+         fail setup/func/SS: -0.004481 ns (at least 0), u_bank3/rsp_data[7] to buffer[3].u_response_buffer.slot[0].u_entry.q[7]$_DFF_P_/D; 21 of 103599 endpoints miss
+         fail hold/func/FF: -0.00532 ns (at least 0), column[1].u_request_station.port[0].u_bus.q[190]$_DFF_P_/QN to u_bank1/req_data[126]; 247 of 103597 endpoints miss
+         fail hold/shift/FF: -0.00532 ns (at least 0), same path
+   PASS  corners      11 of 11 items passed, 8960 s
+   N/A   antenna      the kit has no antenna rules
+
+The slew misses are those of review row R5-4. The other two were new:
+
+* ``port_buffers``. The three outputs that ``rst_n`` must clear within a
+  period are driven by an AND2 each. After the route stage a hold buffer
+  stood between the gate and each port, and the ECO's hold trim took it out.
+* ``slack``. The flow read hold +10.3 ps at FF on the same path. Timed by
+  OpenSTA with the flow's SPEF, ``u_bank1/clk`` sees the clock at 346.9 ps
+  late and the path meets hold by 10.3 ps; with sign-off's SPEF it sees it
+  at 363.6 ps and misses by 5.3 ps. The nets of the bank trunk carry the
+  same wire resistance and capacitance in both files (1,282 against
+  1,287 ohm on ``clock_bank_trunk_1_out``). Sign-off's extraction gives each
+  cut a resistance (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and
+  V7), which the kit's technology LEF does not. OpenRCX without those values
+  put the pin at 337.2 ps. The layout tool's own extraction gave 346.9 ps
+  with and without them, so it cannot be told to price the vias as sign-off
+  does. The same gap costs 4.6 ps of setup at SS on paths from the bank
+  outputs.
+
+The sdc, constrained and exceptions checks audit every port of the top
+(3,491) in each mode. The audit of the shift mode at SS had passed 2,260 of
+them after 78 minutes, so with ``patience = 2`` it would have ended on its
+time-out of 120 minutes, and the func mode's audit was still to come. The
+run was stopped at 00:44 to leave the machine to run 30's checks below; it
+gave no verdict and wrote no report, so nothing of it is in ``signoff.csv``.
+Routing, ir, clocks, sdc, constrained, exceptions, levels, goals and faults
+have no verdict on the routed top. A whole run at this size needs about five
+hours, and ``patience`` of 3 or more.
+
+Run 30: the ECO against sign-off's timing
+-----------------------------------------
+
+The route is that of run 25 again (repeated exactly). The ECO now
+
+* keeps each hold buffer that drives a port out of the trim, and keeps every
+  buffer that drives an output from the repairs (32 outputs);
+* gives the captures at the bank clock pins 25 ps of hold uncertainty, the
+  SDC's 8 ps and the 16.7 ps that sign-off's extraction adds to the bank
+  clock at FF (review row R5-8), and the repairs a setup margin of 8 ps;
+* runs six rounds of repair on extracted wires in place of four.
+
+Two other ideas were tried on the same route first and not kept. A cut
+resistance set in the database before extraction changed nothing (the
+ECO's first timing read -93.5 ps and +3.2 ps as before). A late derate of
+1.10 on the bank trunk's cells and nets moved hold as intended, but at SS as
+well, where sign-off differs by only 4.6 ps, and the ECO ended at -93.3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 28
+     - Run 30
+   * - ECO setup, SS
+     - +0.1 ps
+     - +0.1 ps
+   * - ECO hold, FF
+     - +10.1 ps
+     - +4.3 ps (25 ps uncertainty at the bank pins)
+   * - Hold buffers, share of cell area
+     - 5.17%
+     - 6.51%
+   * - SLVT cells
+     - 22.24%
+     - 21.70%
+   * - Cells
+     - 165,297
+     - 170,687
+   * - Latest clock pin, skew across partitions
+     - 770.1 ps, 138.6 ps
+     - 769.9 ps, 138.1 ps
+   * - Flat, setup SS func, hold SS, hold FF
+     - -44.3, -51.1, -65.6 ps
+     - -44.3, -32.5, -61.3 ps
+
+Scan shift passes on all 8 chains and the four-state reset check passes
+(ready in cycle 71) on run 30's netlist. The own checks ran on the trial build
+folder (``STA_CHECK_ARGS`` and ``GATE_CHECK_ARGS``).
+
+Trial: the top on bank v6 (branch ``bank-v6``, not kept)
+--------------------------------------------------------
+
+Bank run v6, on the branch ``bank-v6``, puts a ``BUFx4`` beside every
+output pin after global placement and holds it there (review row R5-4),
+moves each macro's clock buffer to the tap whose arrival suits it (R5-3),
+and routes the bank's clock nets on M4 and M5. In the bank alone the worst
+output transition of the slow view falls from 318.3 to 26.3 ps, the bank's
+clock skew from 95.1 to 47.6 ps, and the own and sign-off subset checks pass
+(setup +28.1 ps, hold +9.9 ps at FF). The output paths inside the bank take
+some 38 ps longer (output setup in the bank 62.3 ps against 100.7).
+
+The top built on those views (trial run 29, from synthesis, which reads the
+bank's slow view) left only 3 pins over the slew limit after the route, in
+place of 216. It missed setup by 148.1 ps after the tree and 166.9 ps after
+the route, on paths inside the top from the response buffers to the east
+groups and from ``fab_req_ready``, and the ECO ended at -116.0 ps with 1,651
+endpoints short. Synthesis of the top reads the bank's slow view, and gave
+a different netlist (the reset bypass nets took the other copy's index, so
+the ECO now names them by pattern). Why the top's own paths came out so much
+slower than on run 25 was not traced, so bank v6 is not merged.
+
+.. code-block:: text
+
+   route_29  setup -166.9 ps  TNS -174,184 ps  hold +10.1 ps  0 violations  3 pins over limits
+   eco_29    setup -116.0 ps  TNS  -76,354 ps  hold +10.8 ps  hold buffers 6.38%
