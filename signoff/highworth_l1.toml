@@ -1,8 +1,9 @@
 include = "signoff/highworth_l1.limits.toml"
 design = "designs/highworth_l1.json"
-# The top's DRC reads the eight banks' layouts too, which can outlast the
-# stock time-out, so every tool's time-out is doubled.
-patience = 2
+# The audit of the constraints takes each of the top's 3,491 ports in turn,
+# about two hours a mode (2,260 ports in 78 minutes on top run 28), past the
+# doubled time-out, so every tool's time-out is tripled.
+patience = 3
 
 # A trial build of the top can be judged in place with -D build=FOLDER.
 [vars]
