@@ -1117,3 +1117,23 @@ slower than on run 25 was not traced, so bank v6 is not merged.
 
    route_29  setup -166.9 ps  TNS -174,184 ps  hold +10.1 ps  0 violations  3 pins over limits
    eco_29    setup -116.0 ps  TNS  -76,354 ps  hold +10.8 ps  hold buffers 6.38%
+
+Sign-off of run 30, in part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/highworth_l1.toml -D build=build/dev/run30 --only
+slack,electrical`` timed run 30 one mode and corner at a time, about eleven
+minutes a session. Read from its reports at FF (func), before the run's own
+verdict:
+
+.. code-block:: text
+
+   hold.rpt      -0.0102 ns  req1_addr[44] (input port) -> u_port1.u_skid.q[628]$_DFF_P_   5 paths violated
+   setup.rpt     +0.4340 ns
+   max_slew.rpt  49 pins over 0.32 ns, worst u_bank6/rsp_data[164] 0.3289 ns
+
+The bank inputs now meet hold at FF, and no output lacks its buffer in the
+flow's count. Five request port 1 inputs miss hold by up to 10.2 ps at the
+skid register of ``u_port1``, where the flow read +4.3 ps at worst. The same
+extraction gap reaches the top's own clock tree, and the repair's hold margin
+of 10 ps was not enough there.
