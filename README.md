@@ -26,7 +26,8 @@ exception audit takes about two hours a mode at this size, and routing, ir,
 clocks, sdc, constrained, exceptions, levels, goals and faults have no
 verdict yet (`runs/highworth_l1_route.rst`). The ECO of top run 30, which the
 committed flow now builds, keeps the port buffers and repairs against
-sign-off's timing. The top also misses the insertion-delay limit and the skew
+sign-off's timing: sign-off's timing at FF then meets hold at the bank inputs
+but misses by 10.2 ps at five inputs of request port 1. The top also misses the insertion-delay limit and the skew
 across partitions, and flat timing with the banks by instance reads its ports
 worse than the flow does. The table gives each target against the last
 measured figure and the run that made it. Open items are listed in
@@ -44,9 +45,9 @@ measured figure and the run that made it. Open items are listed in
 | Bank static IR drop | 1.0% | 0.56% VDD, 0.57% VSS | same |
 | Bank clock slew at TT | 60 ps | 40.8 ps | same |
 | Top setup slack at SS | at least 0 | +8.6 ps placed (run 24); -0.7 ps after the tree; -93.5 ps routed; +0.1 ps after the ECO (run 28; sign-off read -4.5 ps); +0.1 ps after the ECO with an 8 ps margin (run 30) | top runs 24, 25 (route repeated in runs 28 and 30), 28 and 30, `runs/highworth_l1_route.rst` |
-| Top hold slack | at least 0 | +10.1 ps FF after the ECO (run 28; sign-off read -5.3 ps, review row R5-8); +4.3 ps with 25 ps of hold uncertainty at the bank clock pins (run 30) | top runs 28 and 30 |
+| Top hold slack | at least 0 | +10.1 ps FF after the ECO (run 28; sign-off read -5.3 ps, review row R5-8); +4.3 ps with 25 ps of hold uncertainty at the bank clock pins (run 30; sign-off read -10.2 ps at FF on five request port 1 inputs) | top runs 28 and 30 |
 | Top routing | no violations | 0 router violations, 0 wiring faults | top runs 25, 28 and 30 |
-| Top slew | at most 320 ps | 204 pins over, up to 394.7 ps: bank outputs by the bank's timing view, and the buffers behind them (missed, review row R5-4) | top run 28 |
+| Top slew | at most 320 ps | 204 pins over, up to 394.7 ps: bank outputs by the bank's timing view, and the buffers behind them (missed, review row R5-4); sign-off 200 pins at SS (run 28), 49 at FF (run 30) | top runs 28 and 30 |
 | Insertion delay, clock pin to every flop and SRAM | at most 640 ps | 769.9 ps flat (missed); bank pins at 466.3 to 478.2 ps, 11.9 ps apart | `make check-clock-highworth_l1` on top run 30 with bank v5 |
 | Skew within a partition, across the block | 60 ps, 120 ps | 95.1 ps in each bank, tag way 3 61.6 ps early; 138.1 ps across (both missed) | `make check-clock-highworth_l1` on top run 30 |
 | Hold buffers | under 7% of cell area | bank 5.67%; top 6.51% | `make check-cells-LEVEL` on bank v5 and top run 30 |
