@@ -1123,14 +1123,20 @@ Sign-off of run 30, in part
 
 ``signoff run signoff/highworth_l1.toml -D build=build/dev/run30 --only
 slack,electrical`` timed run 30 one mode and corner at a time, about eleven
-minutes a session. Read from its reports at FF (func), before the run's own
-verdict:
+minutes a session. Read from its reports before the run's own verdict, at
+FF (func) and at SS (shift):
 
 .. code-block:: text
 
-   hold.rpt      -0.0102 ns  req1_addr[44] (input port) -> u_port1.u_skid.q[628]$_DFF_P_   5 paths violated
-   setup.rpt     +0.4340 ns
-   max_slew.rpt  49 pins over 0.32 ns, worst u_bank6/rsp_data[164] 0.3289 ns
+   func/FF   hold.rpt      -0.0102 ns  req1_addr[44] (input port) -> u_port1.u_skid.q[628]$_DFF_P_   5 paths violated
+   func/FF   setup.rpt     +0.4340 ns
+   func/FF   max_slew.rpt  49 pins over 0.32 ns, worst u_bank6/rsp_data[164] 0.3289 ns
+   shift/SS  hold.rpt      +0.0048 ns
+   shift/SS  max_slew.rpt  207 pins over 0.32 ns, worst u_bank6/rsp_data[164] 0.3908 ns
+
+The session of the func mode at SS, which holds run 30's setup figure, had
+not started when the run was stopped with the session at 01:40, so setup of
+run 30 is read only by the flow (+0.1 ps with an 8 ps margin asked).
 
 The bank inputs now meet hold at FF, and no output lacks its buffer in the
 flow's count. Five request port 1 inputs miss hold by up to 10.2 ps at the
