@@ -19,3 +19,11 @@ set ECO_RESET_BYPASS_NETS {u_fabric_reset_sync.copy*.select_n u_reset_sync.copy*
 # uncertainty. Setup at SS read 4.6 ps worse in sign-off, from bank outputs.
 set ECO_CAPTURE_HOLD {u_bank*/clk 25}
 set ECO_SETUP_MARGIN 8
+
+# The same gap reaches the top's own tree: on run 30 the request ports' hold
+# at FF read 8.9 ps worse (median of 2,982 input paths) and up to 20.9 ps worse
+# in sign-off's extraction than in this stage's, and five request port 1 inputs
+# missed by up to 10.2 ps at the u_port1 skid register (timed by OpenSTA with
+# each extraction). The data inputs are timed 20 ps earlier for hold. The
+# checks at the end of this stage keep the margins in force.
+set ECO_INPUT_HOLD {{req0_* req1_* fab_fill_* fab_req_ready} 20}

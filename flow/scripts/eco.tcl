@@ -24,10 +24,34 @@ if {[info exists FASTROUTE_TCL]} {
 # The extraction here prices the via stacks of the long clock trunks lower
 # than sign-off's does. A level may give the clock pins at the far end of
 # such trunks a larger hold uncertainty (ECO_CAPTURE_HOLD, pins and ps), and
-# the repairs a setup margin of their own (ECO_SETUP_MARGIN, ps).
+# the repairs a setup margin of their own (ECO_SETUP_MARGIN, ps). The input
+# ports that ECO_INPUT_HOLD matches (patterns and ps) arrive that much earlier
+# for hold here: their min input delay counts from the reference pin that the
+# SDC's port budgets use (its variable outside), and the gap lies in the clock
+# paths to that pin and to the captures.
 if {[info exists ECO_CAPTURE_HOLD]} {
   lassign $ECO_CAPTURE_HOLD pattern uncertainty
   set_clock_uncertainty -hold $uncertainty [get_pins $pattern]
+}
+if {[info exists ECO_INPUT_HOLD]} {
+  lassign $ECO_INPUT_HOLD patterns margin
+  if {![info exists ::outside]} {
+    error "eco: ECO_INPUT_HOLD needs the SDC's port budget reference (outside)"
+  }
+  # An input that nothing reads keeps the SDC's own delay: against the
+  # reference pin the timer would count it as an unconstrained endpoint.
+  set inputs {}
+  foreach port [get_ports -quiet -filter "direction == input" $patterns] {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL" && [llength [[$bterm getNet] getITerms]]} {
+      lappend inputs $port
+    }
+  }
+  if {![llength $inputs]} {
+    error "eco: ECO_INPUT_HOLD matches no input port that is read: $patterns"
+  }
+  set_input_delay {*}$::outside -min [expr {-$margin}] $inputs
+  puts "eco: [llength $inputs] input ports timed $margin ps earlier for hold"
 }
 if {![info exists ECO_SETUP_MARGIN]} {
   set ECO_SETUP_MARGIN $SETUP_SLACK_MARGIN
@@ -109,6 +133,8 @@ report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_limits.txt
+# The closest hold endpoints, with the ECO's margins in force.
+report_checks -path_delay min -group_path_count 40 -format end > $reports/eco_hold_ends.txt
 puts [format "eco end: hold buffers %.2f%% of the cell area" [hold_area_share $HOLD_BUFFER_NAMES]]
 
 # NET NAMES
