@@ -56,3 +56,5 @@ eco_28,highworth_l1,eco,0.1,0.0,10.1,,0,267513,"ECO of run 26 on the same route 
 finish_28,highworth_l1,finish,0.1,0.0,10.1,,0,267513,"165297 cells, hold buffers 5.17% of cell area, SLVT 22.24%; GDS 493 s and views written; latest clock pin 770.1 ps, skew across 138.6 ps"
 eco_30,highworth_l1,eco,0.1,0.0,4.3,,0,268001,"ECO of the same route (run 25) with sign-off margins: hold uncertainty 25 ps at the bank clock pins, setup margin 8 ps, 6 rounds; hold buffers that drive a port kept (32 outputs); 0 router violations, 0 wiring faults; 208 pins over limits"
 finish_30,highworth_l1,finish,0.1,0.0,4.3,,0,268001,"170687 cells, hold buffers 6.51% of cell area, SLVT 21.7%"
+eco_31,highworth_l1,eco,0.3,0.0,-4.5,,0,267985,"ECO of the same route (run 25) as run 30, plus the read data inputs timed 20 ps earlier for hold (1793 ports); hold figure with the margins in force, u_fill_buffer.beat_data[11]; 0 router violations"
+finish_31,highworth_l1,finish,0.3,0.0,2.8,,0,267985,"170553 cells, hold buffers 6.54% of cell area, SLVT 21.57%; OpenSTA on an OpenRCX extraction with sign-off's cut resistances: hold +2.7 ps at FF, setup -2.2 ps at SS (8 endpoints)"
