@@ -59,3 +59,5 @@ finish_30,highworth_l1,finish,0.1,0.0,4.3,,0,268001,"170687 cells, hold buffers 
 eco_31,highworth_l1,eco,0.3,0.0,-4.5,,0,267985,"ECO of the same route (run 25) as run 30, plus the read data inputs timed 20 ps earlier for hold (1793 ports); hold figure with the margins in force, u_fill_buffer.beat_data[11]; 0 router violations"
 finish_31,highworth_l1,finish,0.3,0.0,2.8,,0,267985,"170553 cells, hold buffers 6.54% of cell area, SLVT 21.57%; OpenSTA on an OpenRCX extraction with sign-off's cut resistances: hold +2.7 ps at FF, setup -2.2 ps at SS (8 endpoints)"
 eco_32,highworth_l1,eco,0.7,0.0,-4.5,,0,,"trial: run 31 with ECO_REPAIR_ROUNDS 8; round 7 kept (+0.6 ps), round 8 undone; hold buffers 6.59%; not kept"
+eco_33,highworth_l1,eco,0.1,0.0,-3.6,,0,,"trial: run 31 with the ECO's rounds told to buy slack on the worst paths once setup is met; setup met only in round 5 (+0.002 ps), round 6 undone, so no such round ran; hold buffers 6.52%; not kept"
+eco_34,highworth_l1,eco,-3.0,,-4.5,,0,,"trial: run 31 with every round that gains kept and the narrow miss worked on at the end; rounds 5 and 6 undone, ends at -3.0 ps; hold buffers 6.49%; not kept"
