@@ -473,8 +473,14 @@ sign-off run. Pending means that the run does not exist yet.
        4.5 ps at SS (21 endpoints), where the flow read +10.3 and +0.1 ps.
        The tool ignores a cut resistance set in the database.
      - Mitigated in the ECO stage: captures at the bank clock pins take
-       25 ps of hold uncertainty (17 ps over the SDC's), and the repairs a
-       setup margin of 8 ps. The stages before the ECO keep the gap, and
-       the bank's own views were extracted the same way.
-     - Whole sign-off run on top run 28; OpenSTA on run 28 with both
-       extractions; ``signoff run --only slack,electrical`` on top run 30.
+       25 ps of hold uncertainty (17 ps over the SDC's), the read data
+       inputs a min input delay 20 ps earlier (on run 30 sign-off read input
+       hold up to 20.9 ps worse, median 8.9 ps, and 127 input paths missed
+       at FF), and the repairs a setup margin of 8 ps. On run 31 sign-off's
+       timing meets hold at FF (+2.7 ps) and TT, but setup at SS misses by
+       2.2 ps on five paths from the bank outputs, where the flow read
+       +0.3 ps (pending). The stages before the ECO keep the gap, and the
+       bank's own views were extracted the same way.
+     - Whole sign-off runs on top runs 28 and 30; OpenSTA on runs 28, 30
+       and 31 with both extractions; ``signoff run --only slack,electrical``
+       on top runs 30 and 31.

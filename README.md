@@ -10,24 +10,25 @@ rest. The top level `highworth_l1` holds the ports, the crossbars, the fabric
 interface and eight copies of the hardened bank partition `l1_bank`, which holds
 8 data SRAMs and 4 tag SRAMs: 96 SRAMs in all.
 
-![Routed top level after its ECO, run 30](runs/highworth_l1_eco.png)
+![Routed top level after its ECO, run 31](runs/highworth_l1_eco.png)
 
 **Status: the bank is signed off, the top is not.** The RTL is frozen
 (commit 7f222e6). The bank partition `l1_bank` is routed, streamed and signed
 off: SIGNOFF PASS in a whole, recorded run on bank run v5 (`runs/signoff.csv`).
 The top is routed clean, and an ECO on its routed database closes setup at SS
-and rebuilds the reset bypass gates. A whole sign-off run on top run 28 judged
-19 groups before it was stopped: DRC, LVS, grid, power, parasitics, corners,
-crossings, mutants, equivalence and the benches pass, while `electrical` fails
-on the slew limit at some bank outputs and on three outputs without a buffer,
-and `slack` misses by 4.5 ps of setup at SS and 5.3 ps of hold at FF, because
-the layout tool's extraction prices vias lower than sign-off's. Its sdc and
-exception audit takes about two hours a mode at this size, and routing, ir,
-clocks, sdc, constrained, exceptions, levels, goals and faults have no
-verdict yet (`runs/highworth_l1_route.rst`). The ECO of top run 30, which the
-committed flow now builds, keeps the port buffers and repairs against
-sign-off's timing: sign-off's timing at FF then meets hold at the bank inputs
-but misses by 10.2 ps at five inputs of request port 1. The top also misses the insertion-delay limit and the skew
+in the flow's timing and rebuilds the reset bypass gates. A whole sign-off run
+on top run 30 has judged 22 groups: DRC, LVS, grid, IR drop, power,
+parasitics, corners, crossings, mutants, equivalence, gate-level simulation
+and the benches pass, and setup meets at every corner (+0.2 ps at SS). It
+fails on hold at 127 input paths (-10.2 ps at FF), and the slew limit is
+broken at some 200 bank output pins at SS (review row R5-4). Routing, clocks
+and the constraint audit (sdc, constrained, exceptions), which takes about two
+hours a mode at this size, had not reported when this was written
+(`runs/highworth_l1_route.rst`). The committed flow now builds top run 31,
+whose ECO also times the data inputs 20 ps earlier for hold: sign-off's
+timing sessions meet hold at every corner read (+2.7 ps at FF) but miss setup
+at SS by 2.2 ps on five paths from the bank outputs, behind the same slow
+bank output edge. The top also misses the insertion-delay limit and the skew
 across partitions, and flat timing with the banks by instance reads its ports
 worse than the flow does. The table gives each target against the last
 measured figure and the run that made it. Open items are listed in
@@ -44,17 +45,17 @@ measured figure and the run that made it. Open items are listed in
 | Bank hold slack | at least 0 | +28.3 ps SS, +18.7 TT, +9.4 FF | same |
 | Bank static IR drop | 1.0% | 0.56% VDD, 0.57% VSS | same |
 | Bank clock slew at TT | 60 ps | 40.8 ps | same |
-| Top setup slack at SS | at least 0 | +8.6 ps placed (run 24); -0.7 ps after the tree; -93.5 ps routed; +0.1 ps after the ECO (run 28; sign-off read -4.5 ps); +0.1 ps after the ECO with an 8 ps margin (run 30) | top runs 24, 25 (route repeated in runs 28 and 30), 28 and 30, `runs/highworth_l1_route.rst` |
-| Top hold slack | at least 0 | +10.1 ps FF after the ECO (run 28; sign-off read -5.3 ps, review row R5-8); +4.3 ps with 25 ps of hold uncertainty at the bank clock pins (run 30; sign-off read -10.2 ps at FF on five request port 1 inputs) | top runs 28 and 30 |
-| Top routing | no violations | 0 router violations, 0 wiring faults | top runs 25, 28 and 30 |
-| Top slew | at most 320 ps | 204 pins over, up to 394.7 ps: bank outputs by the bank's timing view, and the buffers behind them (missed, review row R5-4); sign-off 200 pins at SS (run 28), 49 at FF (run 30) | top runs 28 and 30 |
-| Insertion delay, clock pin to every flop and SRAM | at most 640 ps | 769.9 ps flat (missed); bank pins at 466.3 to 478.2 ps, 11.9 ps apart | `make check-clock-highworth_l1` on top run 30 with bank v5 |
-| Skew within a partition, across the block | 60 ps, 120 ps | 95.1 ps in each bank, tag way 3 61.6 ps early; 138.1 ps across (both missed) | `make check-clock-highworth_l1` on top run 30 |
-| Hold buffers | under 7% of cell area | bank 5.67%; top 6.51% | `make check-cells-LEVEL` on bank v5 and top run 30 |
-| SLVT cells | at most 25% | bank 11.24%; top 21.70% | same |
-| Flat setup and hold, SS and FF, both modes | at least 0 | bank alone +23.3 ps setup SS, +10.1 ps hold FF; top with 8 banks -44.3 ps setup SS func at input ports, hold -32.5 ps SS and -61.3 ps FF at output ports (missed; the banks move the ports' clock reference, review row R5-5); no unconstrained endpoint in either mode | `make check-flat-LEVEL` on bank v5 and top run 30 |
-| Scan shift through every chain | every chain | bank 2 of 2 (5,279 and 5,272 flops); top 8 of 8 (16,285 to 16,301 flops through the banks) | `make scan-LEVEL` on bank v5 and top run 30 |
-| No unknown control output after reset | none | none at either level; top ready 71 cycles after reset, fill credits in cycles 72 to 79 | `make reset-x-LEVEL` on bank v5 and top run 30 |
+| Top setup slack at SS | at least 0 | +8.6 ps placed (run 24); -0.7 ps after the tree; -93.5 ps routed; after the ECO +0.1 ps (run 30; sign-off +0.2 ps) and +0.3 ps (run 31; sign-off -2.2 ps on five paths, missed) | top runs 24, 25 (route repeated in runs 28, 30 and 31), 30 and 31, `runs/highworth_l1_route.rst` |
+| Top hold slack | at least 0 | run 30: sign-off -10.2 ps at FF on 127 input paths (review row R5-8); run 31, inputs timed 20 ps earlier in the ECO: +2.8 ps FF at finish, sign-off +2.7 ps FF, +10.1 ps TT, +21.7 ps SS | whole sign-off run on top run 30; sign-off timing sessions on top run 31 |
+| Top routing | no violations | 0 router violations, 0 wiring faults | top runs 25, 30 and 31 |
+| Top slew | at most 320 ps | sign-off 206 pins over at SS, 62 at TT, 48 at FF, worst u_bank6/rsp_data[164] 390.8 ps: bank outputs by the bank's timing view, and the buffers behind them (missed, review row R5-4); 203, 63 and 49 on run 31 | whole sign-off run on top run 30; top run 31 |
+| Insertion delay, clock pin to every flop and SRAM | at most 640 ps | 769.2 ps flat (missed); bank pins at 466.3 to 478.2 ps | `make check-clock-highworth_l1` on top run 31 with bank v5 |
+| Skew within a partition, across the block | 60 ps, 120 ps | 95.1 ps in each bank, tag way 3 61.6 ps early; 137.6 ps across (both missed) | `make check-clock-highworth_l1` on top run 31 |
+| Hold buffers | under 7% of cell area | bank 5.67%; top 6.54% | `make check-cells-LEVEL` on bank v5 and top run 31 |
+| SLVT cells | at most 25% | bank 11.24%; top 21.57% | same |
+| Flat setup and hold, SS and FF, both modes | at least 0 | bank alone +23.3 ps setup SS, +10.1 ps hold FF; top with 8 banks -42.5 ps setup SS func at input ports, hold -31.5 ps SS and -60.5 ps FF at output ports (missed; the banks move the ports' clock reference, review row R5-5); no unconstrained endpoint in either mode | `make check-flat-LEVEL` on bank v5 and top run 31 |
+| Scan shift through every chain | every chain | bank 2 of 2 (5,279 and 5,272 flops); top 8 of 8 (16,285 to 16,301 flops through the banks) | `make scan-LEVEL` on bank v5 and top run 31 |
+| No unknown control output after reset | none | none at either level; top ready 71 cycles after reset, fill credits in cycles 72 to 79 | `make reset-x-LEVEL` on bank v5 and top run 31 |
 | Cells | about 290,000 | 8 x 29,825 + 89,434 = 328,034 synthesized | synthesis by the flow, RTL 7f222e6 |
 | Die outline | derived | 842.4 x 526.5 um, 443,524 um² | `doc/plan.rst`, RTL freeze |
 
