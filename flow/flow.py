@@ -44,7 +44,8 @@ STAGES = [
     {"name": "eco", "tool": "PNR", "script": "flow/scripts/eco.tcl",
      "inputs": ["SDC_FILE", "FASTROUTE_TCL", "ROUTE_TOOL_TCL"],
      "files": ["flow/scripts/load.tcl", "flow/scripts/checks.tcl", "flow/scripts/corners.tcl",
-               "flow/scripts/hold_trim.tcl", "flow/scripts/reset_bypass.tcl", "tools/pnr.tcl"],
+               "flow/scripts/hold_trim.tcl", "flow/scripts/reset_bypass.tcl", "flow/scripts/late_buffers.tcl",
+               "tools/pnr.tcl"],
      "previous": "5_route.odb", "outputs": ["5_1_eco.odb", "5_1_eco.def"], "level_file": "eco.tcl"},
     # Finish reads the ECO's database where the level has that stage.
     {"name": "finish", "tool": "PNR", "script": "flow/scripts/finish.tcl",

@@ -19,6 +19,14 @@ set ECO_RESET_BYPASS_NETS {u_fabric_reset_sync.copy*.select_n u_reset_sync.copy*
 # uncertainty. Setup at SS read 4.6 ps worse in sign-off, from bank outputs.
 set ECO_CAPTURE_HOLD {u_bank*/clk 25}
 set ECO_SETUP_MARGIN 8
+# On run 31 sign-off read -2.2 ps at SS on five paths from the bank outputs
+# to the response buffer entries, through three BUFx2 of 91 to 143 ps each
+# that drive 20 to 25 fF. Sign-off's extraction puts the bank clock pins some
+# 15 ps later at SS than this stage's (review row R5-8): the worst of those
+# paths read +8.9 ps here and -1.7 ps there on trial run 35. After the
+# repairs, such buffers on paths from the banks with less than 25 ps are sized
+# up.
+set ECO_LATE_BUFFERS {25 60 BUFx4f_ASAP7_75t_SL {BUFx2_* BUFx3_*} u_bank*}
 
 # The same gap reaches the top's own tree: on run 30 the request ports' hold
 # at FF read 8.9 ps worse (median of 2,982 input paths) and up to 20.9 ps worse

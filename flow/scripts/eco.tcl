@@ -3,6 +3,7 @@ source [file join $::env(FLOW_ROOT) flow scripts checks.tcl]
 source [file join $::env(FLOW_ROOT) flow scripts corners.tcl]
 source [file join $::env(FLOW_ROOT) flow scripts hold_trim.tcl]
 source [file join $::env(FLOW_ROOT) flow scripts reset_bypass.tcl]
+source [file join $::env(FLOW_ROOT) flow scripts late_buffers.tcl]
 source [file join $::env(FLOW_ROOT) tools pnr.tcl]
 source [file join $::env(FLOW_ROOT) flow $::env(LEVEL) eco.tcl]
 
@@ -112,6 +113,31 @@ puts "output port buffers kept: $kept"
 if {$ECO_REPAIR_ROUNDS > 0} {
   repair_on_extracted_wires $ECO_REPAIR_ROUNDS $ECO_SETUP_MARGIN $HOLD_SLACK_MARGIN \
     $RCX_RULES $drc_report
+}
+
+# LATE BUFFERS
+# ECO_LATE_BUFFERS {margin delay master patterns start}: on setup paths of
+# the first repair corner from startpoints that match start and keep less
+# than margin ps, each buffer whose master matches patterns and that takes
+# more than delay ps becomes master; the touched nets are routed again
+# (late_buffers.tcl).
+if {[info exists ECO_LATE_BUFFERS]} {
+  lassign $ECO_LATE_BUFFERS late_margin late_delay late_master late_patterns late_start
+  extract_parasitics -ext_model_file $RCX_RULES {*}[extraction_options]
+  set late [late_buffers [string tolower [lindex $REPAIR_CORNERS 0]] $late_margin \
+    $late_patterns $HOLD_BUFFER_NAMES $late_delay $late_start]
+  if {[llength $late]} {
+    global_route -start_incremental
+    size_up_late_buffers $late $late_master
+    global_route -end_incremental
+    set stop_file [file join $::env(RESULTS_DIR) detailed_route.stop]
+    file delete $stop_file
+    detailed_route -output_drc $drc_report -bottom_routing_layer $MIN_ROUTING_LAYER \
+      -top_routing_layer $MAX_ROUTING_LAYER {*}[detailed_route_options $DETAILED_ROUTE_SECONDS $stop_file]
+    extract_parasitics -ext_model_file $RCX_RULES {*}[extraction_options]
+    puts [format "eco late buffers: setup %.1f ps, hold %.1f ps" \
+      [sta::worst_slack -max] [sta::worst_slack -min]]
+  }
 }
 
 # ROUTER MARKERS
