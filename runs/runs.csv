@@ -61,3 +61,6 @@ finish_31,highworth_l1,finish,0.3,0.0,2.8,,0,267985,"170553 cells, hold buffers 
 eco_32,highworth_l1,eco,0.7,0.0,-4.5,,0,,"trial: run 31 with ECO_REPAIR_ROUNDS 8; round 7 kept (+0.6 ps), round 8 undone; hold buffers 6.59%; not kept"
 eco_33,highworth_l1,eco,0.1,0.0,-3.6,,0,,"trial: run 31 with the ECO's rounds told to buy slack on the worst paths once setup is met; setup met only in round 5 (+0.002 ps), round 6 undone, so no such round ran; hold buffers 6.52%; not kept"
 eco_34,highworth_l1,eco,-3.0,,-4.5,,0,,"trial: run 31 with every round that gains kept and the narrow miss worked on at the end; rounds 5 and 6 undone, ends at -3.0 ps; hold buffers 6.49%; not kept"
+eco_35,highworth_l1,eco,0.4,,-12.3,,0,,"trial: run 31 plus the slow buffers on setup paths under 8 ps sized up (149 to BUFx4f), from any startpoint; input paths from fab_fill_data sped up, hold -12.3 ps with the input margin in force; sign-off-like OpenSTA: setup -1.7 ps SS, hold +2.7 ps FF; the worst path read +8.9 ps in the flow, so its buffers were not touched; not kept"
+eco_36,highworth_l1,eco,0.3,0.0,-4.5,,0,267992,"ECO of the same route (run 25) as run 31, plus the slow buffers on setup paths from the banks under 25 ps sized up (184 to BUFx4f_ASAP7_75t_SL); 0 router violations"
+finish_36,highworth_l1,finish,0.3,0.0,2.8,,0,267992,"170553 cells, hold buffers 6.54% of cell area, SLVT 21.66%; OpenSTA on an OpenRCX extraction with sign-off's cut resistances: setup +1.6 ps at SS, hold +2.7 ps at FF"
