@@ -477,10 +477,13 @@ sign-off run. Pending means that the run does not exist yet.
        inputs a min input delay 20 ps earlier (on run 30 sign-off read input
        hold up to 20.9 ps worse, median 8.9 ps, and 127 input paths missed
        at FF), and the repairs a setup margin of 8 ps. On run 31 sign-off's
-       timing meets hold at FF (+2.7 ps) and TT, but setup at SS misses by
-       2.2 ps on five paths from the bank outputs, where the flow read
-       +0.3 ps (pending). The stages before the ECO keep the gap, and the
-       bank's own views were extracted the same way.
-     - Whole sign-off runs on top runs 28 and 30; OpenSTA on runs 28, 30
-       and 31 with both extractions; ``signoff run --only slack,electrical``
-       on top runs 30 and 31.
+       timing meets hold at every corner (+2.7 ps at FF), but setup at SS
+       missed by 2.2 ps on eight paths from the bank outputs, whose bank
+       clock pin sign-off puts 14.7 ps later. The ECO then sizes up the slow
+       buffers on setup paths from the banks that keep under 25 ps; on run 36
+       OpenSTA on an extraction with sign-off's cut resistances reads setup
+       +1.6 ps at SS and hold +2.7 ps at FF. The stages before the ECO keep
+       the gap, and the bank's own views were extracted the same way.
+     - Whole sign-off runs on top runs 28 and 30; OpenSTA on runs 28, 30,
+       31 and 36 with both extractions; ``signoff run --only
+       slack,electrical`` on top runs 30 and 31.

@@ -10,7 +10,7 @@ rest. The top level `highworth_l1` holds the ports, the crossbars, the fabric
 interface and eight copies of the hardened bank partition `l1_bank`, which holds
 8 data SRAMs and 4 tag SRAMs: 96 SRAMs in all.
 
-![Routed top level after its ECO, run 31](runs/highworth_l1_eco.png)
+![Routed top level after its ECO, run 36](runs/highworth_l1_eco.png)
 
 **Status: the bank is signed off, the top is not.** The RTL is frozen
 (commit 7f222e6). The bank partition `l1_bank` is routed, streamed and signed
@@ -24,11 +24,14 @@ fails on hold at 127 input paths (-10.2 ps at FF), and the slew limit is
 broken at some 200 bank output pins at SS (review row R5-4). Routing, clocks
 and the constraint audit (sdc, constrained, exceptions), which takes about two
 hours a mode at this size, had not reported when this was written
-(`runs/highworth_l1_route.rst`). The committed flow now builds top run 31,
-whose ECO also times the data inputs 20 ps earlier for hold: sign-off's
-timing sessions meet hold at every corner read (+2.7 ps at FF) but miss setup
-at SS by 2.2 ps on five paths from the bank outputs, behind the same slow
-bank output edge. The top also misses the insertion-delay limit and the skew
+(`runs/highworth_l1_route.rst`). Top run 31, whose ECO also times the data
+inputs 20 ps earlier for hold, met hold at every corner in sign-off's timing
+(+2.7 ps at FF) and missed setup at SS by 2.2 ps on eight paths from the bank
+outputs. The committed flow now builds top run 36, whose ECO ends by sizing
+up the slow buffers on those paths: OpenSTA on an extraction with sign-off's
+cut resistances, which gave sign-off's own figures on runs 30 and 31, reads
+setup +1.6 ps at SS and hold +2.7 ps at FF, and sign-off's timing of run 36
+has not reported yet. The top also misses the insertion-delay limit and the skew
 across partitions, and flat timing with the banks by instance reads its ports
 worse than the flow does. The table gives each target against the last
 measured figure and the run that made it. Open items are listed in
@@ -45,17 +48,17 @@ measured figure and the run that made it. Open items are listed in
 | Bank hold slack | at least 0 | +28.3 ps SS, +18.7 TT, +9.4 FF | same |
 | Bank static IR drop | 1.0% | 0.56% VDD, 0.57% VSS | same |
 | Bank clock slew at TT | 60 ps | 40.8 ps | same |
-| Top setup slack at SS | at least 0 | +8.6 ps placed (run 24); -0.7 ps after the tree; -93.5 ps routed; after the ECO +0.1 ps (run 30; sign-off +0.2 ps) and +0.3 ps (run 31; sign-off -2.2 ps on five paths, missed) | top runs 24, 25 (route repeated in runs 28, 30 and 31), 30 and 31, `runs/highworth_l1_route.rst` |
-| Top hold slack | at least 0 | run 30: sign-off -10.2 ps at FF on 127 input paths (review row R5-8); run 31, inputs timed 20 ps earlier in the ECO: +2.8 ps FF at finish, sign-off +2.7 ps FF, +10.1 ps TT, +21.7 ps SS | whole sign-off run on top run 30; sign-off timing sessions on top run 31 |
-| Top routing | no violations | 0 router violations, 0 wiring faults | top runs 25, 30 and 31 |
+| Top setup slack at SS | at least 0 | +8.6 ps placed (run 24); -0.7 ps after the tree; -93.5 ps routed; after the ECO +0.1 ps (run 30; sign-off +0.2 ps), +0.3 ps (run 31; sign-off -2.2 ps on eight paths) and +0.3 ps (run 36, slow buffers behind the banks sized up; OpenSTA on a sign-off-like extraction +1.6 ps) | top runs 24, 25 (route repeated in runs 28 to 36), 30, 31 and 36, `runs/highworth_l1_route.rst` |
+| Top hold slack | at least 0 | run 30: sign-off -10.2 ps at FF on 127 input paths (review row R5-8); run 31, inputs timed 20 ps earlier in the ECO: sign-off +2.7 ps FF, +10.1 ps TT, +21.7 ps SS; run 36: +2.8 ps FF at finish, OpenSTA on a sign-off-like extraction +2.7 ps FF | whole sign-off run on top run 30; sign-off slack and electrical on top run 31; top run 36 |
+| Top routing | no violations | 0 router violations, 0 wiring faults | top runs 25, 30, 31 and 36 |
 | Top slew | at most 320 ps | sign-off 206 pins over at SS, 62 at TT, 48 at FF, worst u_bank6/rsp_data[164] 390.8 ps: bank outputs by the bank's timing view, and the buffers behind them (missed, review row R5-4); 203, 63 and 49 on run 31 | whole sign-off run on top run 30; top run 31 |
-| Insertion delay, clock pin to every flop and SRAM | at most 640 ps | 769.2 ps flat (missed); bank pins at 466.3 to 478.2 ps | `make check-clock-highworth_l1` on top run 31 with bank v5 |
-| Skew within a partition, across the block | 60 ps, 120 ps | 95.1 ps in each bank, tag way 3 61.6 ps early; 137.6 ps across (both missed) | `make check-clock-highworth_l1` on top run 31 |
-| Hold buffers | under 7% of cell area | bank 5.67%; top 6.54% | `make check-cells-LEVEL` on bank v5 and top run 31 |
-| SLVT cells | at most 25% | bank 11.24%; top 21.57% | same |
+| Insertion delay, clock pin to every flop and SRAM | at most 640 ps | 769.2 ps flat (missed); bank pins at 466.3 to 478.2 ps | `make check-clock-highworth_l1` on top runs 31 and 36 with bank v5 |
+| Skew within a partition, across the block | 60 ps, 120 ps | 95.1 ps in each bank, tag way 3 61.6 ps early; 137.6 ps across (both missed) | `make check-clock-highworth_l1` on top runs 31 and 36 |
+| Hold buffers | under 7% of cell area | bank 5.67%; top 6.54% | `make check-cells-LEVEL` on bank v5 and top runs 31 and 36 |
+| SLVT cells | at most 25% | bank 11.24%; top 21.66% | `make check-cells-LEVEL` on bank v5 and top run 36 |
 | Flat setup and hold, SS and FF, both modes | at least 0 | bank alone +23.3 ps setup SS, +10.1 ps hold FF; top with 8 banks -42.5 ps setup SS func at input ports, hold -31.5 ps SS and -60.5 ps FF at output ports (missed; the banks move the ports' clock reference, review row R5-5); no unconstrained endpoint in either mode | `make check-flat-LEVEL` on bank v5 and top run 31 |
-| Scan shift through every chain | every chain | bank 2 of 2 (5,279 and 5,272 flops); top 8 of 8 (16,285 to 16,301 flops through the banks) | `make scan-LEVEL` on bank v5 and top run 31 |
-| No unknown control output after reset | none | none at either level; top ready 71 cycles after reset, fill credits in cycles 72 to 79 | `make reset-x-LEVEL` on bank v5 and top run 31 |
+| Scan shift through every chain | every chain | bank 2 of 2 (5,279 and 5,272 flops); top 8 of 8 (16,285 to 16,301 flops through the banks) | `make scan-LEVEL` on bank v5 and top runs 31 and 36 |
+| No unknown control output after reset | none | none at either level; top ready 71 cycles after reset, fill credits in cycles 72 to 79 | `make reset-x-LEVEL` on bank v5 and top runs 31 and 36 |
 | Cells | about 290,000 | 8 x 29,825 + 89,434 = 328,034 synthesized | synthesis by the flow, RTL 7f222e6 |
 | Die outline | derived | 842.4 x 526.5 um, 443,524 um² | `doc/plan.rst`, RTL freeze |
 
