@@ -6,7 +6,8 @@
 # design must carry extracted parasitics.
 
 # Returns the names of the buffers to size up: on the worst setup path to each
-# endpoint at SCENE with less than MARGIN ps of slack, every instance whose
+# of the 1,000 worst endpoints at SCENE with less than MARGIN ps of slack
+# (the timer's path count), every instance whose
 # master matches one of PATTERNS, that is not a hold buffer (HOLD_PATTERN),
 # and whose own delay on the path exceeds DELAY ps. Only paths whose
 # startpoint matches START count.
