@@ -31,8 +31,9 @@ outputs. The committed flow now builds top run 36, whose ECO ends by sizing
 up the slow buffers on those paths: OpenSTA on an extraction with sign-off's
 cut resistances, which gave sign-off's own figures on runs 30 and 31, reads
 setup +1.6 ps at SS and hold +2.7 ps at FF, and sign-off's own timing
-sessions of run 36 give the same in the func mode at SS, TT and FF (its
-verdict had not come when this was written). The top also misses the insertion-delay limit and the skew
+sessions of run 36 meet setup and hold in both modes at SS, TT and FF
+(+1.6 ps setup at SS, +2.7 ps hold at FF), and only the slew limit at the
+bank outputs is left in its timing groups. The top also misses the insertion-delay limit and the skew
 across partitions, and flat timing with the banks by instance reads its ports
 worse than the flow does. The table gives each target against the last
 measured figure and the run that made it. Open items are listed in
@@ -50,7 +51,7 @@ measured figure and the run that made it. Open items are listed in
 | Bank static IR drop | 1.0% | 0.56% VDD, 0.57% VSS | same |
 | Bank clock slew at TT | 60 ps | 40.8 ps | same |
 | Top setup slack at SS | at least 0 | +8.6 ps placed (run 24); -0.7 ps after the tree; -93.5 ps routed; after the ECO +0.1 ps (run 30; sign-off +0.2 ps), +0.3 ps (run 31; sign-off -2.2 ps on eight paths) and +0.3 ps (run 36, slow buffers behind the banks sized up; sign-off's func SS session +1.6 ps) | top runs 24, 25 (route repeated in runs 28 to 36), 30, 31 and 36, `runs/highworth_l1_route.rst` |
-| Top hold slack | at least 0 | run 30: sign-off -10.2 ps at FF on 127 input paths (review row R5-8); run 31, inputs timed 20 ps earlier in the ECO: sign-off +2.7 ps FF, +10.1 ps TT, +21.7 ps SS; run 36: +2.8 ps FF at finish, sign-off's func sessions +2.7 ps FF, +10.1 ps TT, +21.7 ps SS | whole sign-off run on top run 30; sign-off slack and electrical on top runs 31 and 36 |
+| Top hold slack | at least 0 | run 30: sign-off -10.2 ps at FF on 127 input paths (review row R5-8); run 31, inputs timed 20 ps earlier in the ECO: sign-off +2.7 ps FF, +10.1 ps TT, +21.7 ps SS; run 36: +2.8 ps FF at finish, sign-off +2.7 ps FF, +10.1 ps TT, +21.7 ps SS in both modes | whole sign-off run on top run 30; sign-off slack and electrical on top runs 31 and 36 |
 | Top routing | no violations | 0 router violations, 0 wiring faults | top runs 25, 30, 31 and 36 |
 | Top slew | at most 320 ps | sign-off 206 pins over at SS, 62 at TT, 48 at FF, worst u_bank6/rsp_data[164] 390.8 ps: bank outputs by the bank's timing view, and the buffers behind them (missed, review row R5-4); 203, 63 and 49 on run 31 | whole sign-off run on top run 30; top run 31 |
 | Insertion delay, clock pin to every flop and SRAM | at most 640 ps | 769.2 ps flat (missed); bank pins at 466.3 to 478.2 ps | `make check-clock-highworth_l1` on top runs 31 and 36 with bank v5 |
