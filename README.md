@@ -32,8 +32,9 @@ up the slow buffers on those paths: OpenSTA on an extraction with sign-off's
 cut resistances, which gave sign-off's own figures on runs 30 and 31, reads
 setup +1.6 ps at SS and hold +2.7 ps at FF, and sign-off's own timing
 sessions of run 36 meet setup and hold in both modes at SS, TT and FF
-(+1.6 ps setup at SS, +2.7 ps hold at FF), and only the slew limit at the
-bank outputs is left in its timing groups. The top also misses the insertion-delay limit and the skew
+(+1.6 ps setup at SS, +2.7 ps hold at FF): its `slack` group failed only on
+the two pending rows that had been taken out since, and `electrical` stays
+open on the slew limit at the bank outputs. The top also misses the insertion-delay limit and the skew
 across partitions, and flat timing with the banks by instance reads its ports
 worse than the flow does. The table gives each target against the last
 measured figure and the run that made it. Open items are listed in
