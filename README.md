@@ -22,8 +22,9 @@ parasitics, corners, crossings, mutants, equivalence, gate-level simulation
 and the benches pass, and setup meets at every corner (+0.2 ps at SS). It
 fails on hold at 127 input paths (-10.2 ps at FF), and the slew limit is
 broken at some 200 bank output pins at SS (review row R5-4). Routing, clocks
-and the constraint audit (sdc, constrained, exceptions), which takes about two
-hours a mode at this size, had not reported when this was written
+and the constraint audit (sdc, constrained, exceptions), which took 1.5 hours
+for the func mode at this size and then began on the shift mode, had not
+reported when this was written
 (`runs/highworth_l1_route.rst`). Top run 31, whose ECO also times the data
 inputs 20 ps earlier for hold, met hold at every corner in sign-off's timing
 (+2.7 ps at FF) and missed setup at SS by 2.2 ps on eight paths from the bank
@@ -34,8 +35,8 @@ setup +1.6 ps at SS and hold +2.7 ps at FF, and sign-off's own timing
 sessions of run 36 meet setup and hold in both modes at SS, TT and FF
 (+1.6 ps setup at SS, +2.7 ps hold at FF): its `slack` group failed only on
 the two pending rows that had been taken out since, and `electrical` stays
-open on the slew limit at the bank outputs. The top also misses the insertion-delay limit and the skew
-across partitions, and flat timing with the banks by instance reads its ports
+open on the slew limit at the bank outputs. The top also misses the
+insertion-delay limit and the skew across partitions, and flat timing with the banks by instance reads its ports
 worse than the flow does. The table gives each target against the last
 measured figure and the run that made it. Open items are listed in
 `signoff/pending`; runs are in `runs/`.
