@@ -1,4 +1,23 @@
 name,figure,value
+highworth_l1,bench_acquire_cycles,72
+highworth_l1,bench_bytes_per_cycle,128
+highworth_l1,bench_hit_latency_cycles,9
+highworth_l1,bench_same_line_bytes_per_cycle,77
+highworth_l1,bench_workload_from_ns,492
+highworth_l1,bench_workload_to_ns,919
+highworth_l1,cell_area_um2,30318.4
+highworth_l1,core_area_um2,437629
+highworth_l1,die_area_um2,443524
+highworth_l1,excepted_endpoints,328
+highworth_l1,exceptions,4
+highworth_l1,hold_slack_ns,-0.01023
+highworth_l1,max_delays_ns,6.112
+highworth_l1,period_ns,0.833
+highworth_l1,power_mw,63.7248
+highworth_l1,setup_slack_ns,0.000178
+highworth_l1,synth_cells,89426
+highworth_l1,timed_endpoints,210580
+highworth_l1,wire_length_um,5.90759e+06
 l1_bank,bench_acquire_cycles,72
 l1_bank,bench_bytes_per_cycle,128
 l1_bank,bench_hit_latency_cycles,9
