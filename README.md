@@ -17,15 +17,14 @@ interface and eight copies of the hardened bank partition `l1_bank`, which holds
 off: SIGNOFF PASS in a whole, recorded run on bank run v5 (`runs/signoff.csv`).
 The top is routed clean, and an ECO on its routed database closes setup at SS
 in the flow's timing and rebuilds the reset bypass gates. A whole sign-off run
-on top run 30 has judged 22 groups: DRC, LVS, grid, IR drop, power,
-parasitics, corners, crossings, mutants, equivalence, gate-level simulation
-and the benches pass, and setup meets at every corner (+0.2 ps at SS). It
-fails on hold at 127 input paths (-10.2 ps at FF), and the slew limit is
-broken at some 200 bank output pins at SS (review row R5-4). Routing, clocks
-and the constraint audit (sdc, constrained, exceptions), which took 1.5 hours
-for the func mode at this size and then began on the shift mode, had not
-reported when this was written
-(`runs/highworth_l1_route.rst`). Top run 31, whose ECO also times the data
+on top run 30 (recorded in `runs/signoff.csv`) passes 26 groups: DRC, LVS,
+routing, grid, IR drop, power, parasitics, corners, clocks, the constraint
+audits (sdc, constrained, exceptions), crossings, mutants, equivalence,
+gate-level simulation and the benches among them, and setup meets at every
+corner (+0.2 ps at SS). It fails on hold at 127 input paths (-10.2 ps at FF)
+and on `levels`, which wants the bank's own whole run on this machine's
+rebuilt bank GDS, and the slew limit is broken at some 200 bank output pins
+at SS (review row R5-4) (`runs/highworth_l1_route.rst`). Top run 31, whose ECO also times the data
 inputs 20 ps earlier for hold, met hold at every corner in sign-off's timing
 (+2.7 ps at FF) and missed setup at SS by 2.2 ps on eight paths from the bank
 outputs. The committed flow now builds top run 36, whose ECO ends by sizing
