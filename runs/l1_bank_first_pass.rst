@@ -598,3 +598,25 @@ which is committed as it wrote it.
 The project's own clock check still finds tag way 3 clocked 61.6 ps ahead of
 the registers on this layout, which sign-off does not judge inside a block
 (listed open).
+
+Sign-off of v5 rebuilt on a new machine
+---------------------------------------
+
+The build folder did not survive a change of machine, so the bank was built
+again from the committed files (``make flow-l1_bank NUM_CORES=4``, 3.5
+minutes: synthesis 4 s, placement 14 s, tree 17 s, routing 132 s) and run
+whole once more with ``--record`` (``-j 8``, 29 minutes, beside the top's
+flow). The flow's figures equal those of v5 (setup +23.3 ps and hold
++10.1 ps at finish), and sign-off wrote the same 18 figures, so
+``runs/signoff.csv`` did not change. This is the run whose GDS the top's
+``levels`` check compares.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 210 s
+   PASS  clocks       10 of 10 items passed, 1226 s
+   PASS  drc          3 of 3 items passed, 1615 s
+   PASS  mutants      2 of 2 items passed, 1704 s
+   PASS  ir           2 of 2 items passed, 1717 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS l1_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
