@@ -410,8 +410,16 @@ sign-off run. Pending means that the run does not exist yet.
        on the north edge (``rsp_data[164]`` from a buffer at y = 73.4 um, on
        bank run v5). Each such output needs a buffer beside its pin inside
        the bank, which changes the bank and its views, and the top is then
-       built again from its floorplan.
-     - ECO of top run 26; bank sign-off of run v5.
+       built again from its floorplan. Trial bank v7 asks the repairs for
+       200 ps at the functional output pins: its slow view's worst output
+       transition falls from 318.3 to 104.9 ps with the bank still met
+       (+18.8 ps), and the top built on it had 4 pins at their limits after
+       routing in place of 216. That top missed setup by 153.2 ps after its
+       ECO, on a path inside the top whose capture register is clocked
+       112 ps before its launch register (R5-2, R5-5), so bank v7 is not in
+       the committed settings.
+     - ECO of top run 26; bank sign-off of run v5; trial bank v7 and top
+       trial 2 (run record *Top level, clock tree and routing*).
    * - R5-5
      - medium
      - The tree balances the top's flip-flops to the bank pins plus the

@@ -64,3 +64,7 @@ eco_34,highworth_l1,eco,-3.0,,-4.5,,0,,"trial: run 31 with every round that gain
 eco_35,highworth_l1,eco,0.4,,-12.3,,0,,"trial: run 31 plus the slow buffers on setup paths under 8 ps sized up (149 to BUFx4f), from any startpoint; input paths from fab_fill_data sped up, hold -12.3 ps with the input margin in force; sign-off-like OpenSTA: setup -1.7 ps SS, hold +2.7 ps FF; the worst path read +8.9 ps in the flow, so its buffers were not touched; not kept"
 eco_36,highworth_l1,eco,0.3,0.0,-4.5,,0,267992,"ECO of the same route (run 25) as run 31, plus the slow buffers on setup paths from the banks under 25 ps sized up (184 to BUFx4f_ASAP7_75t_SL); 0 router violations"
 finish_36,highworth_l1,finish,0.3,0.0,2.8,,0,267992,"170553 cells, hold buffers 6.54% of cell area, SLVT 21.66%; OpenSTA on an OpenRCX extraction with sign-off's cut resistances: setup +1.6 ps at SS, hold +2.7 ps at FF"
+v7_100,l1_bank,route,-214.9,-1387.1,9.8,,0,,"trial: repairs asked for 100 ps at the functional output pins (OUTPUT_MAX_SLEW); 104 nets repaired at placement; a 58 fF detoured net before a data macro's write data; not kept"
+v7,l1_bank,finish,18.8,0.0,10.1,,0,,"trial: repairs asked for 200 ps at the functional output pins; slow view's worst output transition 104.9 ps (v5 318.3); skew 105.0 ps, data macro 4 73.2 ps ahead; not in the committed settings"
+place_t1,highworth_l1,place,-19.7,,,,,,"trial on bank v7: fab_req_ready to u_fabric_port.out_valid through gates 240 um west of the pin; -40.1 ps after the tree; not kept"
+eco_t2,highworth_l1,eco,-153.2,-53187.0,1.3,,0,268110,"trial on bank v7 with the gates ahead of fab_req_ready set beside its pin (PORT_INPUT_GROUPS): place +29.7, tree +0.2 (hold -8.2), route -161.8 (hold -37.5, 4 pins at limits); worst lane[1].u_east_group.out_valid to lane[1].u_response_port.u_response, capture clocked 112 ps before launch; not kept"
