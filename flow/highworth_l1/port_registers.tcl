@@ -52,11 +52,55 @@ proc cells_behind {net levels} {
   return $found
 }
 
+# Forward from an input port through buffers and inverters, and through
+# the given number of levels of gates, up to the registers and clock gates,
+# which stay where they are. These are the gates that a late input, such as
+# a ready that stops a port's output register, must pass in its own cycle.
+proc cells_ahead {net levels} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [is_register $inst]} continue
+    set output {}
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        set output [$other getNet]
+      }
+    }
+    lappend found $inst
+    if {$output eq ""} continue
+    if {[llength [signal_inputs $inst]] == 1} {
+      lappend found {*}[cells_ahead $output $levels]
+    } elseif {$levels > 1} {
+      lappend found {*}[cells_ahead $output [expr {$levels - 1}]]
+    }
+  }
+  return $found
+}
+
 # TARGETS
 # Each cell goes to the mean height of the pins that it serves. A cell that
 # serves both edges stays where the placer put it.
 lassign $CORE_AREA core_llx core_lly core_urx core_ury
 set claims {}
+if {[info exists PORT_INPUT_GROUPS]} {
+  foreach group $PORT_INPUT_GROUPS {
+    lassign $group pattern inset levels
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+        continue
+      }
+      lassign [$bterm getFirstPinLocation] found pin_x pin_y
+      set west [expr {$pin_x < [ord::microns_to_dbu [expr {($core_llx + $core_urx) / 2}]]}]
+      set ahead [lsort -unique [cells_ahead [$bterm getNet] $levels]]
+      puts "port inputs: [$bterm getName] leads to [llength $ahead] gates: [lmap inst $ahead { $inst getName }]"
+      foreach inst $ahead {
+        dict lappend claims $inst [list $west $inset $pin_y]
+      }
+    }
+  }
+}
 foreach group $PORT_REGISTER_GROUPS {
   lassign $group pattern inset
   foreach bterm [$block getBTerms] {

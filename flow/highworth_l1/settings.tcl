@@ -71,6 +71,9 @@ set PORT_REGISTER_GROUPS {
   {fab_req_* 1.0} {fab_fill_credit 1.0}
   {rsp0_* 10.0} {rsp1_* 10.0} {req0_ready 10.0} {req1_ready 10.0}
 }
+# PORT_INPUT_GROUPS (pattern, band distance in um, levels of gates) would set
+# the gates that an input port reaches, up to the registers, beside its pins
+# as well; it is unset here (top trial 2 used {fab_req_ready 1.0 2}).
 set PORT_REGISTER_BAND 16.0         ;# widest row span of the cells beside one stretch of pins
 set RESET_REPEATER_TCL flow/highworth_l1/reset_repeaters.tcl
 set RESET_PORT rst_n

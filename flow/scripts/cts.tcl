@@ -26,7 +26,7 @@ if {[info exists SCAN_REORDER_TCL]} {
 # Port budgets count from the mean clock arrival, which exists only now, so
 # the SDC is read again with the tree marked as built.
 set ::clock_tree_built 1
-read_sdc $SDC_FILE
+read_constraints $SDC_FILE
 set_propagated_clock [all_clocks]
 
 # REPAIR

@@ -13,7 +13,7 @@ source [file join $::env(FLOW_ROOT) flow $::env(LEVEL) eco.tcl]
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-read_sdc $SDC_FILE
+read_constraints $SDC_FILE
 set_propagated_clock [all_clocks]
 set reports $::env(REPORTS_DIR)
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER

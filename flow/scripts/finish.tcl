@@ -5,7 +5,7 @@ source [file join $::env(FLOW_ROOT) tools pnr.tcl]
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-read_sdc $SDC_FILE
+read_constraints $SDC_FILE
 set_propagated_clock [all_clocks]
 set reports $::env(REPORTS_DIR)
 set results $::env(RESULTS_DIR)

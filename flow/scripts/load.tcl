@@ -47,6 +47,21 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     return $found
   }]
 }
-read_sdc [expr {$::env(STAGE) eq "views" ? $VIEW_SDC_FILE : $SDC_FILE}]
+# A level may ask the repairs for a sharper transition at some output ports
+# than the SDC and the library ask (OUTPUT_MAX_SLEW, in ps, at the ports that
+# OUTPUT_SLEW_PORTS matches). It is the flow's own target, not a constraint of
+# the design, so it stays out of the SDC and the views; it is set again each
+# time a stage reads the SDC.
+proc read_constraints {file} {
+  read_sdc $file
+  if {[info exists ::OUTPUT_MAX_SLEW]} {
+    set_max_transition $::OUTPUT_MAX_SLEW [get_ports $::OUTPUT_SLEW_PORTS]
+  }
+}
+if {$::env(STAGE) eq "views"} {
+  read_sdc $VIEW_SDC_FILE
+} else {
+  read_constraints $SDC_FILE
+}
 source $SET_RC_TCL
 set_dont_use $DONT_USE_CELLS

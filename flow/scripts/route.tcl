@@ -6,7 +6,7 @@ source [file join $::env(FLOW_ROOT) tools pnr.tcl]
 # CONSTRAINTS
 # The tree is built, so the port budgets count from its mean arrival.
 set ::clock_tree_built 1
-read_sdc $SDC_FILE
+read_constraints $SDC_FILE
 set_propagated_clock [all_clocks]
 set reports $::env(REPORTS_DIR)
 
