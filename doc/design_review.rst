@@ -415,9 +415,10 @@ sign-off run. Pending means that the run does not exist yet.
        transition falls from 318.3 to 104.9 ps with the bank still met
        (+18.8 ps), and the top built on it had 4 pins at their limits after
        routing in place of 216. That top missed setup by 153.2 ps after its
-       ECO, on a path inside the top whose capture register is clocked
-       112 ps before its launch register (R5-2, R5-5), so bank v7 is not in
-       the committed settings.
+       ECO, on a path inside the top from an east group to a response port
+       whose long wire kept weak repeaters (run 36 meets on the same pair of
+       registers with stronger ones), so bank v7 is not in the committed
+       settings.
      - ECO of top run 26; bank sign-off of run v5; trial bank v7 and top
        trial 2 (run record *Top level, clock tree and routing*).
    * - R5-5

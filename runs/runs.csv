@@ -67,4 +67,6 @@ finish_36,highworth_l1,finish,0.3,0.0,2.8,,0,267992,"170553 cells, hold buffers 
 v7_100,l1_bank,route,-214.9,-1387.1,9.8,,0,,"trial: repairs asked for 100 ps at the functional output pins (OUTPUT_MAX_SLEW); 104 nets repaired at placement; a 58 fF detoured net before a data macro's write data; not kept"
 v7,l1_bank,finish,18.8,0.0,10.1,,0,,"trial: repairs asked for 200 ps at the functional output pins; slow view's worst output transition 104.9 ps (v5 318.3); skew 105.0 ps, data macro 4 73.2 ps ahead; not in the committed settings"
 place_t1,highworth_l1,place,-19.7,,,,,,"trial on bank v7: fab_req_ready to u_fabric_port.out_valid through gates 240 um west of the pin; -40.1 ps after the tree; not kept"
-eco_t2,highworth_l1,eco,-153.2,-53187.0,1.3,,0,268110,"trial on bank v7 with the gates ahead of fab_req_ready set beside its pin (PORT_INPUT_GROUPS): place +29.7, tree +0.2 (hold -8.2), route -161.8 (hold -37.5, 4 pins at limits); worst lane[1].u_east_group.out_valid to lane[1].u_response_port.u_response, capture clocked 112 ps before launch; not kept"
+eco_t2,highworth_l1,eco,-153.2,-53187.0,1.3,,0,268110,"trial on bank v7 with the gates ahead of fab_req_ready set beside its pin (PORT_INPUT_GROUPS): place +29.7, tree +0.2 (hold -8.2), route -161.8 (hold -37.5, 4 pins at limits); worst lane[1].u_east_group.out_valid to lane[1].u_response_port.u_response, capture clocked 112 ps before launch (run 36: 102.7 ps, met with BUFx12f repeaters), here a BUFx2 chain on the long wire; not kept"
+eco_t3,highworth_l1,eco,-84.2,,1.2,,0,,"trial: ECO of trial 2's route with ECO_LATE_BUFFERS {25 40 BUFx4f_ASAP7_75t_SL {BUFx2_* BUFx3_*} *[./]*}: 2617 buffers sized up; worst fab_fill_data[29] to u_fill_buffer.beat_data[29] through two BUFx2_ASAP7_75t_R; not kept"
+eco_t4,highworth_l1,eco,-66.1,,1.0,,0,,"trial: as trial 3 from any startpoint: 2641 buffers sized up at the step's 1000 endpoints; not kept"

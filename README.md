@@ -14,31 +14,25 @@ interface and eight copies of the hardened bank partition `l1_bank`, which holds
 
 **Status: the bank is signed off, the top is not.** The RTL is frozen
 (commit 7f222e6). The bank partition `l1_bank` is routed, streamed and signed
-off: SIGNOFF PASS in a whole, recorded run on bank run v5 (`runs/signoff.csv`).
-The top is routed clean, and an ECO on its routed database closes setup at SS
-in the flow's timing and rebuilds the reset bypass gates. A whole sign-off run
-on top run 30 (recorded in `runs/signoff.csv`) passes 26 groups: DRC, LVS,
-routing, grid, IR drop, power, parasitics, corners, clocks, the constraint
-audits (sdc, constrained, exceptions), crossings, mutants, equivalence,
-gate-level simulation and the benches among them, and setup meets at every
-corner (+0.2 ps at SS). It fails on hold at 127 input paths (-10.2 ps at FF)
-and on `levels`, which wants the bank's own whole run on this machine's
-rebuilt bank GDS, and the slew limit is broken at some 200 bank output pins
-at SS (review row R5-4) (`runs/highworth_l1_route.rst`). Top run 31, whose ECO also times the data
-inputs 20 ps earlier for hold, met hold at every corner in sign-off's timing
-(+2.7 ps at FF) and missed setup at SS by 2.2 ps on eight paths from the bank
-outputs. The committed flow now builds top run 36, whose ECO ends by sizing
-up the slow buffers on those paths: OpenSTA on an extraction with sign-off's
-cut resistances, which gave sign-off's own figures on runs 30 and 31, reads
-setup +1.6 ps at SS and hold +2.7 ps at FF, and sign-off's own timing
-sessions of run 36 meet setup and hold in both modes at SS, TT and FF
-(+1.6 ps setup at SS, +2.7 ps hold at FF): its `slack` group failed only on
-the two pending rows that had been taken out since, and `electrical` stays
-open on the slew limit at the bank outputs. The top also misses the
-insertion-delay limit and the skew across partitions, and flat timing with the banks by instance reads its ports
-worse than the flow does. The table gives each target against the last
-measured figure and the run that made it. Open items are listed in
-`signoff/pending`; runs are in `runs/`.
+off: SIGNOFF PASS in a whole, recorded run on bank run v5, repeated on this
+machine's rebuild of v5 (`runs/signoff.csv`, `runs/l1_bank_first_pass.rst`).
+The committed flow builds top run 36 (repeated exactly on a rebuild): the top
+is routed clean, and an ECO on its routed database closes setup and hold.
+A whole sign-off run on run 36 (`-j 12 --record`) passes `slack` at every
+corner in both modes (setup +1.6 ps at SS, hold +2.7 ps at FF), and DRC, LVS,
+grid, power, equivalence, gate-level simulation, mutants, coverage, crossings
+and the other groups that had reported when this was written; `electrical`
+is open on the slew limit at some 200 bank output pins at SS (review row
+R5-4), and the constraint audits, routing and `levels` were still running
+(`runs/highworth_l1_route.rst`). The earlier whole run on top run 30 failed
+on hold at 127 input paths, which run 36's ECO cured. A trial bank (v7) whose
+repairs drive the output pins to 200 ps cures the slew in the bank's views,
+but the top built on it has not closed (-66.1 ps after its best ECO trial),
+so it is not in the committed flow. The top also misses the insertion-delay
+limit and the skew across partitions, and flat timing with the banks by
+instance reads its ports worse than the flow does. The table gives each
+target against the last measured figure and the run that made it. Open items
+are listed in `signoff/pending`; runs are in `runs/`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -51,10 +45,10 @@ measured figure and the run that made it. Open items are listed in
 | Bank hold slack | at least 0 | +28.3 ps SS, +18.7 TT, +9.4 FF | same |
 | Bank static IR drop | 1.0% | 0.56% VDD, 0.57% VSS | same |
 | Bank clock slew at TT | 60 ps | 40.8 ps | same |
-| Top setup slack at SS | at least 0 | +8.6 ps placed (run 24); -0.7 ps after the tree; -93.5 ps routed; after the ECO +0.1 ps (run 30; sign-off +0.2 ps), +0.3 ps (run 31; sign-off -2.2 ps on eight paths) and +0.3 ps (run 36, slow buffers behind the banks sized up; sign-off's func SS session +1.6 ps) | top runs 24, 25 (route repeated in runs 28 to 36), 30, 31 and 36, `runs/highworth_l1_route.rst` |
-| Top hold slack | at least 0 | run 30: sign-off -10.2 ps at FF on 127 input paths (review row R5-8); run 31, inputs timed 20 ps earlier in the ECO: sign-off +2.7 ps FF, +10.1 ps TT, +21.7 ps SS; run 36: +2.8 ps FF at finish, sign-off +2.7 ps FF, +10.1 ps TT, +21.7 ps SS in both modes | whole sign-off run on top run 30; sign-off slack and electrical on top runs 31 and 36 |
+| Top setup slack at SS | at least 0 | +8.6 ps placed (run 24); -0.7 ps after the tree; -93.5 ps routed; after the ECO +0.1 ps (run 30; sign-off +0.2 ps), +0.3 ps (run 31; sign-off -2.2 ps on eight paths) and +0.3 ps (run 36, slow buffers behind the banks sized up; sign-off +1.6 ps at SS, +80.4 TT, +120.8 FF in the whole run) | top runs 24, 25 (route repeated in runs 28 to 36), 30, 31 and 36; whole sign-off run on run 36, `runs/highworth_l1_route.rst` |
+| Top hold slack | at least 0 | run 30: sign-off -10.2 ps at FF on 127 input paths (review row R5-8); run 31, inputs timed 20 ps earlier in the ECO: sign-off +2.7 ps FF, +10.1 ps TT, +21.7 ps SS; run 36: +2.8 ps FF at finish, sign-off +2.7 ps FF, +10.1 ps TT, +21.7 ps SS in both modes, `slack` 42 of 42 | whole sign-off runs on top runs 30 and 36; sign-off slack and electrical on top runs 31 and 36 |
 | Top routing | no violations | 0 router violations, 0 wiring faults | top runs 25, 30, 31 and 36 |
-| Top slew | at most 320 ps | sign-off 206 pins over at SS, 62 at TT, 48 at FF, worst u_bank6/rsp_data[164] 390.8 ps: bank outputs by the bank's timing view, and the buffers behind them (missed, review row R5-4); 203, 63 and 49 on run 31 | whole sign-off run on top run 30; top run 31 |
+| Top slew | at most 320 ps | sign-off 206 pins over at SS, 62 at TT, 48 at FF, worst u_bank6/rsp_data[164] 390.8 ps: bank outputs by the bank's timing view, and the buffers behind them (missed, review row R5-4); 203, 63 and 49 on run 31; 202, 62 and 48 on run 36, worst u_bank3/rsp_data[164] 394.0 ps; trial bank v7: worst output transition of its slow view 104.9 ps (v5 318.3), 4 pins at their limits after the top's route (trial not closed) | whole sign-off runs on top runs 30 and 36; top run 31; trial bank v7 and top trial 2 |
 | Insertion delay, clock pin to every flop and SRAM | at most 640 ps | 769.2 ps flat (missed); bank pins at 466.3 to 478.2 ps | `make check-clock-highworth_l1` on top runs 31 and 36 with bank v5 |
 | Skew within a partition, across the block | 60 ps, 120 ps | 95.1 ps in each bank, tag way 3 61.6 ps early; 137.6 ps across (both missed) | `make check-clock-highworth_l1` on top runs 31 and 36 |
 | Hold buffers | under 7% of cell area | bank 5.67%; top 6.54% | `make check-cells-LEVEL` on bank v5 and top runs 31 and 36 |
