@@ -58,7 +58,12 @@ def main():
         sys.exit(f"gds: no layout for {len(missing)} cells: {' '.join(sorted(missing)[:10])}")
 
     # STREAM
-    layout.write(gds_file)
+    # Without time stamps in its records, the same layout always gives the
+    # same file, so a GDS can be compared with an earlier build by its digest.
+    stream = db.SaveLayoutOptions()
+    stream.format = "GDS2"
+    stream.gds2_write_timestamps = False
+    layout.write(gds_file, stream)
     print(f"gds: {gds_file}, {replaced} cell layouts from the kit, top cell {top.name}")
 
 
