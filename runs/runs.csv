@@ -70,3 +70,4 @@ place_t1,highworth_l1,place,-19.7,,,,,,"trial on bank v7: fab_req_ready to u_fab
 eco_t2,highworth_l1,eco,-153.2,-53187.0,1.3,,0,268110,"trial on bank v7 with the gates ahead of fab_req_ready set beside its pin (PORT_INPUT_GROUPS): place +29.7, tree +0.2 (hold -8.2), route -161.8 (hold -37.5, 4 pins at limits); worst lane[1].u_east_group.out_valid to lane[1].u_response_port.u_response, capture clocked 112 ps before launch (run 36: 102.7 ps, met with BUFx12f repeaters), here a BUFx2 chain on the long wire; not kept"
 eco_t3,highworth_l1,eco,-84.2,,1.2,,0,,"trial: ECO of trial 2's route with ECO_LATE_BUFFERS {25 40 BUFx4f_ASAP7_75t_SL {BUFx2_* BUFx3_*} *[./]*}: 2617 buffers sized up; worst fab_fill_data[29] to u_fill_buffer.beat_data[29] through two BUFx2_ASAP7_75t_R; not kept"
 eco_t4,highworth_l1,eco,-66.1,,1.0,,0,,"trial: as trial 3 from any startpoint: 2641 buffers sized up at the step's 1000 endpoints; not kept"
+route_t5,highworth_l1,route,-163.8,,-24.9,,0,,"trial on bank v7 with PORT_INPUT_GROUPS, trial 4's late buffer step and BUFx2_*/BUFx3_* barred at the top: place +58.3, tree -4.6 (hold -6.7); ECO stopped at the reset bypass step on a gate that synthesis mapped differently; not kept"
