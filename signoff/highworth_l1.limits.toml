@@ -76,3 +76,8 @@ max = 10
 [[goal]]
 figure = "bench_acquire_cycles"     # FIGURE acquire_cycles: agent-scope acquire on an idle cache
 max = 80
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"             # 842.4 x 526.5 um at 1.6:1, derived from the bank at 62% start utilisation
+max = 443524

@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"             # 151.2 x 196.02 um at 62% start utilisation
+max = 29640
