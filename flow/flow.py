@@ -54,7 +54,7 @@ STAGES = [
      "previous": "5_route.odb", "previous_with": {"eco.tcl": "5_1_eco.odb"},
      "outputs": ["6_final.odb", "6_final.def", "6_final.v", "6_final.spef"]},
     {"name": "gds", "tool": "STREAM", "script": "flow/scripts/gds.py",
-     "inputs": [], "files": [], "previous": "6_final.def", "outputs": ["6_final.gds"]},
+     "inputs": ["GDS_LEF_FILES", "GDS_CELL_FILES"], "files": [], "previous": "6_final.def", "outputs": ["6_final.gds"]},
     {"name": "views", "tool": "PNR", "script": "flow/scripts/views.tcl",
      "inputs": ["VIEW_SDC_FILE", "SDC_FILE"], "files": ["flow/scripts/load.tcl", "flow/scripts/checks.tcl"],
      "previous": "6_final.odb", "outputs": ["{level}.lef", "{level}_slow.lib", "{level}_typical.lib", "{level}_fast.lib"],
