@@ -7,6 +7,7 @@ include tools/tools.mk
 -include tools/equiv.mk
 -include model/murphi/model.mk
 include $(wildcard checks/*.mk)
+-include flow/views.mk
 
 # SOURCES
 RTL := rtl/l1_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/bank/*.sv)) $(sort $(wildcard rtl/top/*.sv))
@@ -65,16 +66,31 @@ TOP_CORES ?= 8
 
 # FULL RUN
 # Each level is built to GDS and judged whole, the bank first, since the
-# top's sign-off reads the bank's run. The project's own checks follow.
+# top's sign-off reads the bank's run. The bank's sign-off runs beside the
+# top's flow, which takes no more than 10 GB. The top's run then has the
+# machine to itself: it holds some 30 GB of its own and lets one large timing
+# session run at a time beside it, so more cores shorten only its light jobs.
+# The project's own checks follow.
 OWN_CHECKS := check-floorplan check-sta scan reset-x
+BANK_SIGNOFF_CORES ?= 6
+TOP_SIGNOFF_CORES ?= 12
+SIGNOFF_FLAGS ?= --record
 
 signoff:
-	$(MAKE) --no-print-directory signoff-l1_bank NUM_CORES=$(BANK_CORES)
-	$(MAKE) --no-print-directory signoff-highworth_l1 NUM_CORES=$(TOP_CORES)
+	$(MAKE) --no-print-directory flow-l1_bank NUM_CORES=$(BANK_CORES)
+	@$(MAKE) --no-print-directory signoff-run-l1_bank SIGNOFF_CORES=$(BANK_SIGNOFF_CORES) & bank_job=$$!; \
+	$(MAKE) --no-print-directory flow-highworth_l1 NUM_CORES=$(TOP_CORES); top_status=$$?; \
+	wait $$bank_job; bank_status=$$?; \
+	echo "signoff: bank sign-off exit $$bank_status, top flow exit $$top_status"; \
+	[ $$bank_status -eq 0 ] && [ $$top_status -eq 0 ]
+	$(MAKE) --no-print-directory signoff-run-highworth_l1 SIGNOFF_CORES=$(TOP_SIGNOFF_CORES)
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
 signoff-%: flow-%
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$*
+	$(MAKE) --no-print-directory signoff-run-$*
+
+signoff-run-%: FORCE
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$*
 
 # CI
 # The function checks and the layout run side by side, each in its own make,
