@@ -26,6 +26,10 @@ help:
 	@echo "make equiv-LEVEL         the last netlist of the flow against the RTL"
 	@echo "make test                everything that CI runs"
 	@echo "make signoff             every level from a clean checkout, then sign-off"
+	@echo "make views               hand-off views of both levels in build/views"
+	@echo "make views-read          the top's views read into a fresh session"
+	@echo "make clock-report-LEVEL  flat insertion delay and skew at SS and FF"
+	@echo "make budgets             port and clock budgets as built"
 
 # RTL
 rtl:

@@ -35,5 +35,6 @@ foreach inst $block_instances {
   }
 }
 close $file
+puts "flat-check: corner = $timing_corner"
 puts "flat-check: clock_pins = [llength $sinks]"
 puts "flat-check: done = 1"

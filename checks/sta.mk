@@ -7,7 +7,7 @@ export CHECK_HEAVY
 # Other inputs for a trial, e.g. STA_CHECK_ARGS="--netlist FILE --out DIR"
 STA_CHECK_ARGS ?=
 
-.PHONY: check-sta check-sta-bad
+.PHONY: check-sta check-sta-bad budgets
 
 check-sta: $(foreach check,flat clock cells,$(addprefix check-$(check)-,$(LEVELS)))
 
@@ -16,6 +16,14 @@ check-flat-%: FORCE
 
 check-clock-%: FORCE
 	python3 checks/clock_budget.py $* $(STA_CHECK_ARGS)
+
+# Insertion and skew at SS and FF for the budgets, not judged
+clock-report-%: FORCE
+	python3 checks/clock_budget.py $* --corner SS --corner FF --report build/reports/$*_clock.txt $(STA_CHECK_ARGS)
+
+# Raw figures of doc/budgets.rst
+budgets: clock-report-l1_bank clock-report-highworth_l1
+	python3 checks/budgets.py
 
 check-cells-%: FORCE
 	python3 checks/cell_mix.py $* $(STA_CHECK_ARGS)

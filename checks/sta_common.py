@@ -75,7 +75,7 @@ def run_session(command, script, environment, log, timeout, wrapper=""):
     full.update(environment)
     limit = timeout
     if wrapper:
-        command = [wrapper, "timeout", "--kill-after=30", str(timeout)] + command
+        command = shlex.split(wrapper) + ["timeout", "--kill-after=30", str(timeout)] + command
         limit = None
     log.parent.mkdir(parents=True, exist_ok=True)
     start = time.time()

@@ -44,6 +44,29 @@ code=$?
 echo "$output"
 expect "clock" 1 "clock/sta_bad_top/insertion clock/sta_bad_top/skew clock/sta_bad_top/skew_across" "$output" $code
 
+# CLOCK REPORT
+# Both corners must be reported, each with every partition and the slow
+# branch's register as the latest pin. The judged check stays at SS.
+output=$(python3 checks/clock_budget.py "${design[@]}" --corner SS --corner FF --report $out/clock_report.txt)
+code=$?
+echo "$output"
+rows=$(grep -cE "^(sta_bad_top|u_block0|u_block1) +[0-9]+ " $out/clock_report.txt)
+latest=$(grep -c "^latest pin .* u_block1/second/CLK$" $out/clock_report.txt)
+if [ "$code" -ne 0 ] || [ "$rows" -ne 6 ] || [ "$latest" -ne 2 ]; then
+  echo "clock report: exit $code, $rows partition rows and $latest latest pins, expected 0, 6 and 2"
+  failures=$((failures + 1))
+else
+  echo "clock report: both corners as expected"
+fi
+output=$(python3 checks/clock_budget.py "${design[@]}" --corner FF)
+code=$?
+if [ "$code" -ne 2 ]; then
+  echo "clock check at FF: exit $code, expected 2 (its budgets hold at SS)"
+  failures=$((failures + 1))
+else
+  echo "clock check at FF: refused as expected"
+fi
+
 # CELL MIX
 mkdir -p $out
 CASE_ODB=$out/sta_bad_cells.odb $PNR $cases/sta_bad_cells.tcl > $out/sta_bad_cells.log 2>&1 || {
@@ -64,6 +87,27 @@ if [ "$code" -ne 2 ] || ! echo "$output" | grep -q "^ERROR missing input: .*sta_
   failures=$((failures + 1))
 else
   echo "flat timing without its netlist: stopped as expected"
+fi
+
+output=$(python3 checks/clock_budget.py "${design[@]}" --block-spef $cases/sta_missing.spef \
+  --corner SS --corner FF --report $out/clock_report_missing.txt)
+code=$?
+echo "$output"
+if [ "$code" -ne 2 ] || ! grep -q "^ERROR missing input: .*sta_missing.spef" $out/clock_report_missing.txt; then
+  echo "clock report without the block's parasitics: exit $code, expected 2 and a missing input"
+  failures=$((failures + 1))
+else
+  echo "clock report without the block's parasitics: stopped as expected"
+fi
+
+output=$(python3 checks/budgets.py --netlist $cases/sta_missing.v --out $out)
+code=$?
+echo "$output"
+if [ "$code" -ne 2 ] || ! grep -q "^ERROR missing input: .*sta_missing.v" $out/budgets.txt; then
+  echo "budgets without the top's netlist: exit $code, expected 2 and a missing input"
+  failures=$((failures + 1))
+else
+  echo "budgets without the top's netlist: stopped as expected"
 fi
 
 [ "$failures" -eq 0 ]
