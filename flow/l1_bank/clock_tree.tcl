@@ -111,7 +111,10 @@ global_connect
 # Each macro gets a buffer of its own on the ungated tree, so that it sees
 # about the same edge as the registers beside it. A net that clocks gates
 # feeds the buffer directly, one gate delay being about one buffer delay; a
-# net that clocks flops feeds it from the input of its driver.
+# net that clocks flops feeds it from the input of its driver. With
+# CLOCK_MACRO_FEED set to flops, only nets that clock flops feed macros: the
+# tree builder hangs gates at every depth, and tag way 3, fed near the root,
+# came 73 ps ahead of the registers.
 set ungated {}
 set frontier [list $clock_net]
 while {[llength $frontier]} {
@@ -140,6 +143,7 @@ foreach net $ungated {
     }
   }
   if {$driver eq "" || $clocks eq ""} continue
+  if {[info exists CLOCK_MACRO_FEED] && $CLOCK_MACRO_FEED eq "flops" && $clocks ne "flops"} continue
   lassign [sink_of [$driver findITerm Y]] x y
   set feed [expr {$clocks eq "gates" ? $net : [[$driver findITerm A] getNet]}]
   lappend leaves [list $x $y $feed]
