@@ -12,7 +12,10 @@ the bank's ordering, replay and ECC rules once the micro-architecture was set.
 Rows R3-1 to R3-5 were found while the design specification was derived.
 Rows R4-1 to R4-6 come from the protocol model check and from the first
 synthesis and placement of both levels, and rows R5-1 to R5-8 from the clock
-trees, the routes, the ECO and the project's own checks.
+trees, the routes, the ECO and the project's own checks. Rows R6-1 to R6-12
+come from a review of the clock re-plan (*Highworth-L1 design specification*,
+sections Clock plan and Floorplan), done from the statement of work and the
+changed sections alone.
 
 The last column names a run of the top-level testbench (``+test=NAME``), a
 model of *Protocol model check* with the variant that it catches, or a flow or
@@ -496,3 +499,125 @@ sign-off run. Pending means that the run does not exist yet.
      - Whole sign-off runs on top runs 28 and 30; OpenSTA on runs 28, 30,
        31 and 36 with both extractions; ``signoff run --only
        slack,electrical`` on top runs 30 and 31.
+   * - R6-1
+     - high
+     - The re-plan keeps the bank's 230 ps from its pin to its latest
+       register, although bank v5 measures up to 292 ps. With 292 ps the sum
+       is 25 + 310 + 292 = 627 ps, 658 ps with the late derate, over the
+       640 ps limit.
+     - Open. The bank's tree has 11 levels (tree builder report of bank
+       v5). Trial bank v8 changes only the macros' taps and keeps the
+       latest register at 298.7 ps. The bank tree itself is the next trial.
+     - ``make check-clock-l1_bank`` on bank v5 and trial bank v8.
+   * - R6-2
+     - high
+     - The 310 ps top share rests on an uncalibrated wire and buffer model
+       with about 5 ps to spare, and the plan does not show the routed
+       layers behind the gap between 397 ps counted by stage and the 466 to
+       478 ps measured on run 36.
+     - Calibrated on trial T1. Its tree stage priced the bank pins at
+       365 ps and the routed pins came at 403.5 to 410.8 ps, about 12% more,
+       as run 36 came about 12% over its 427 ps. The model is low by that much while
+       the router may take the trunks below M6.
+     - Tree stage and ``make check-clock-highworth_l1`` on top run 36 and
+       trial T1 (run record *Clock re-plan trials*).
+   * - R6-3
+     - high
+     - Skew inside a bank is 95.1 ps against 60 ps, and the plan names no
+       change to the bank's tree that removes it. Up to 30 ps of early macro
+       clock leaves about 30 ps for the flip-flops.
+     - Fixed in trial bank v8. The macros hang only on nets that clock
+       flip-flops (``CLOCK_MACRO_FEED``), since a tag macro fed from a net
+       near the root came 73 ps early. The bank's skew falls to 50.1 ps, its
+       registers' own spread. Not yet in the committed settings.
+     - ``make check-clock-l1_bank`` on trial bank v8.
+   * - R6-4
+     - high
+     - Across the block the plan gives no budget to the top's own
+       flip-flops, which must also land within 120 ps of the latest bank
+       register, and two banks in different quadrants share only the trunk
+       to the centre of the H.
+     - Open. On trial T1 the top's flip-flops come at 570.5 to 622.3 ps and
+       the latest bank register at 701.9 ps, 131.3 ps across (run 36:
+       137.6 ps). Bank v8 moves no register, so the top's balance must aim
+       at the routed bank's register arrival.
+     - ``make check-clock-highworth_l1`` on top run 36 and trial T1.
+   * - R6-5
+     - high
+     - The plan does not state to which clock edge the 300 and 330 ps port
+       delays refer. Against the ideal edge, west port registers clocked
+       near 565 ps would miss output timing and input hold.
+     - No change. The port budgets count from the mean clock arrival at the
+       registers (*Highworth-L1 design specification*, section Timing
+       budgets), which the constraints take from a register clock pin, and
+       sign-off's slack check times them so.
+     - Whole sign-off run on top run 36 (``slack``, 42 of 42), ``make
+       budgets``.
+   * - R6-6
+     - high
+     - The plan gives the fabric side the longer wire, though a 450 ps
+       external delay leaves only 358 ps inside the block, and it gives no
+       stations for fabric requests, fills and credits over the longer
+       distance.
+     - Open. On trial T1, whose east strip took the spare 123 um, the worst
+       paths after the ECO run from the east groups to the west response
+       ports (-95.4 ps), because the east end of each lane moved further
+       from the west edge. The fabric port paths were not the worst.
+     - Route, ECO and finish of trial T1.
+   * - R6-7
+     - medium
+     - The derates cost about 30 ps of hold on each of 18,688 boundary bits,
+       and the plan gives no estimate of hold buffer area against the 7%
+       limit.
+     - Measured rather than estimated. Hold buffers are 6.54% of the top's
+       cell area on run 36 and 6.70% of the bank's on trial bank v8
+       (limit 7%).
+     - ``make check-cells-LEVEL`` on top run 36 and trial bank v8.
+   * - R6-8
+     - medium
+     - "Up to 30 ps ahead" is a bound with no target, and the plan counts
+       only the gains of an early macro clock, not the setup that the macro
+       inputs lose.
+     - In trial bank v8 the macros come 23.6 to 33.9 ps after the
+       registers' mean, and two data macros 10.1 and 10.9 ps ahead. Bank
+       setup falls from +23.3 to +1.2 ps at SS and flat hold is +6.6 ps at
+       FF, both met.
+     - ``make check-clock-l1_bank`` and ``make check-flat-l1_bank`` on
+       trial bank v8.
+   * - R6-9
+     - medium
+     - The plan does not say how the flow keeps the trunks on M6 and M7, nor
+       how many M5 tracks the bank's pin plan keeps free beside the clock
+       pin.
+     - Open. Trial T1 moves the banks only, and its routed bank pins still
+       come about 12% after the tree stage's price.
+     - Trial T1; a trial with the trunks held is still to be run.
+   * - R6-10
+     - medium
+     - A 50 um west strip must carry some 2,300 port nets north and south to
+       the 130 um mouth of the spine, and run 36's empty strip does not show
+       that 50 um is enough.
+     - Confirmed. Trial T1 with a 50 um west strip routed to -229.2 ps
+       (run 36: -93.5 ps) with congestion in the strip, and -95.4 ps after
+       its ECO. Trial T2 with 100 um read -186.1 ps after its ECO, on the
+       request buses to column 3. The banks stay in place until the top's
+       placement is set up again for the move.
+     - Route and ECO of trials T1 and T2 (run record *Clock re-plan
+       trials*).
+   * - R6-11
+     - low
+     - The changed sections do not restate the straps and bank power
+       connections for the moved banks or the split of the 3% static drop
+       between the levels.
+     - The split stands in the locked limits (2.0% top, 1.0% bank). The grid
+       script places the straps by query of the bank instances, so it
+       follows a move.
+     - Sign-off ``grid`` and ``ir`` on the first moved top that is
+       routed (pending).
+   * - R6-12
+     - low
+     - The root buffer's position is not given, and measured from the pin
+       the longest new trunk is 677 um, not 665 um.
+     - The root stands 5 um east of the clock pin (``CLOCK_ROOT_INSET``).
+       The plan's lengths count from the root.
+     - Floorplan and tree stages of trial T1.

@@ -817,31 +817,111 @@ bank clock pins and the top's own flip-flops, and each bank has its own tree
 from its ``clk`` pin. The statement of work limits insertion delay to 640 ps
 from the clock pin to every flip-flop and macro clock pin, and skew to 60 ps
 within a partition and 120 ps across the block, at SS with the 5% late derate.
-We split the insertion delay as follows.
+Before the derate that leaves 640 / 1.05 = 609 ps.
 
-.. list-table:: Insertion delay
+The first plan gave the top 320 ps to the bank pins and the bank 230 ps. The
+routed top of run 36 reached the bank pins at 466 to 478 ps and its latest
+register at 769.2 ps, and each bank's registers came up to 292 ps after its
+pin (see Budgets as measured). The split below is derived again from the wire
+and buffer delays at SS, and the floorplan is changed to fit it.
+
+Trunk delay
+~~~~~~~~~~~
+
+The bank pins are fed by an H of ``BUFx24_ASAP7_75t_SL`` repeaters at most
+120 um apart. With the kit's wire figures one stage costs about this much at
+SS:
+
+.. list-table:: One 120 um trunk stage at SS
+   :header-rows: 1
+
+   * - Layer
+     - Wire R, C
+     - Wire delay (0.5 RC + R x 6 fF)
+     - Stage with the buffer (about 27 ps)
+   * - M6
+     - 1.42 kohm, 21.1 fF
+     - 23.5 ps
+     - about 50 ps
+   * - M7
+     - 1.50 kohm, 17.6 fF
+     - 22.2 ps
+     - about 50 ps
+   * - M4
+     - 2.44 kohm, 22.7 fF
+     - 42.3 ps
+     - about 70 ps
+   * - M2
+     - 5.55 kohm, 22.1 fF
+     - 94.6 ps
+     - about 120 ps
+
+That is about 42 ps per 100 um on M6 and M7, 58 ps on M4 and 100 ps on M2.
+With the banks east of a 173 um west strip, the longest trunk runs 788 um
+(481 um from the root to the centre of the H, 161 um to the middle of a pair
+of columns, 81 um to a column, and 65 um up or down to the pins), in eight
+repeaters after the root buffer. On M6 and M7 that is about 330 ps, about
+357 ps with the root buffer, and about 382 ps with the 25 ps port driver. Run
+36 measured 466 to 478 ps at the bank pins, about 54 ps per 100 um, because
+the router put parts of the trunks on M2 to M5.
+
+Split
+~~~~~
+
+.. list-table:: Insertion delay at SS
    :header-rows: 1
 
    * - Part
      - Budget
+     - How it is met
    * - Port driver (``BUFx2_ASAP7_75t_R`` at the clock pin)
      - 25 ps
+     - given
    * - Top, clock pin to the latest bank ``clk`` pin
-     - 320 ps
+     - 310 ps
+     - 665 um on M6 and M7 and the root buffer, with the banks moved west
    * - Bank, ``clk`` pin to its latest register or macro
      - 230 ps
+     - bank tree, macros up to 30 ps ahead
    * - Sum
-     - 575 ps
-   * - With the 5% late derate, 1.05 x 575
-     - 604 ps
+     - 565 ps
+     -
+   * - With the 5% late derate, 1.05 x 565
+     - 593 ps
+     -
    * - Limit
      - 640 ps
+     -
 
-This leaves 36 ps. The eight bank clock pins are balanced within 20 ps of each
-other, and the top's flip-flops are balanced to the arrival at the bank
-flip-flops, so a station and the bank register beside it see nearly the same
-edge. Of the 120 ps across the block, the bank pins take 20 ps and a partition
-60 ps.
+This leaves 47 ps, which covers one stage on M4 near the bank pins. The top's
+share needs the banks moved west, to a west strip of 50 um as asked, with the
+123 um that the 1.6 to 1 ratio leaves over in the east strip. The move
+shortens the longest trunk from 788 to 665 um, about 52 ps on M6 and M7.
+
+Trial T1 made that move and took 67 ps off the latest clock pin (701.9 ps
+routed, bank pins at 403.5 to 410.8 ps), but its timing did not close: the
+west port nets crowd the 50 um strip on their way to the spine, and the
+route read -229.2 ps and the ECO -95.4 ps on the response lanes and the
+request buses. With a 100 um west strip (trial T2) the route read -196.8 ps
+on the request bus of column 3. The floorplan therefore stays as built until
+a placement of the moved banks closes, and the figures of each trial are in
+the run record *Clock re-plan trials*.
+
+The bank's share is the other half of the gap. Bank v5 reaches its latest
+register 291.7 ps after its pin through a tree of 11 levels, and its tree
+must come down to 230 ps. The macros' taps are fixed separately (trial bank
+v8, skew 50.1 ps), without a change of latency.
+
+The trunks must stay on M6 and M7 up to the drop at each bank pin. The bank
+pin is on M5 at the bank's north edge (south edge for the mirrored row), in
+the middle of about 2,300 signal pins, so the drop needs free tracks beside
+it in the bank's pin plan.
+
+The eight bank clock pins are balanced within 20 ps of each other, and the
+top's flip-flops are balanced to the arrival at the bank flip-flops, measured
+on the routed bank, so a station and the bank register beside it see nearly
+the same edge. Of the 120 ps across the block, the bank pins take 20 ps and a
+partition 60 ps.
 
 The macros' clock pins are taken from the bank tree up to 30 ps ahead of the
 bank's flip-flops, within the 60 ps partition skew. The macros need 50 ps of
@@ -1217,7 +1297,9 @@ sites, M1 and M3 all step evenly. At 1.6 to 1 the die is 842.4 um wide
 (443,524 um²), against the 719.36 um that the parts as asked need. The 123 um
 left over goes to the west strip, which holds the pins of both request and both
 response ports. Had the parts been wider than the ratio allows, the spine would
-have grown instead.
+have grown instead. Every clock path to a bank crosses the west strip, so the
+clock plan would rather give that width to the east strip, but the trials of
+that move have not closed timing yet (see Clock plan).
 
 In die coordinates the columns start at x = 175.104, 336.384, 497.664 and
 658.944 um (a pitch of 161.28 um), the west strip spans x = 2.160 to 175.104 and
