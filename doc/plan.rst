@@ -857,6 +857,11 @@ SS:
      - about 120 ps
 
 That is about 42 ps per 100 um on M6 and M7, 58 ps on M4 and 100 ps on M2.
+Routed, the buffer takes more than that: along trial T3's H, whose trunks
+stayed on M6 and M7, each ``BUFx24_ASAP7_75t_SL`` took 30 to 38 ps and each
+95 um of M6 11 to 15 ps (run record *Clock re-plan trials*). With a 33 ps
+buffer the spacing of least delay on M6 is about 177 um, so the H is laid at
+180 um rather than 120 um.
 With the banks east of a 173 um west strip, the longest trunk runs 788 um
 (481 um from the root to the centre of the H, 161 um to the middle of a pair
 of columns, 81 um to a column, and 65 um up or down to the pins), in eight

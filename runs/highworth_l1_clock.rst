@@ -133,6 +133,46 @@ placement was set up over runs 24 to 36 for the banks in their old place
 (port register bands, relay positions and the column stations), and the move
 needs that set-up done again, which was not tried here.
 
+Trial T3: trunks routed on M6 and M7
+------------------------------------
+
+T3 keeps run 36's floorplan and sets ``CLOCK_ROUTE_LAYERS`` to M6-M7, so the
+H's trunks are priced and routed on M6 and M7 only. The router takes that
+range for clock nets that reach no register or macro clock pin, so the four
+column nets, which end at the bank pins, still take the signal layers. At 6
+threads. The tree stage priced the bank pins at 371.6 ps and met setup
+(+1.0 ps) and hold (+10.0 ps). The route read -99.0 ps (run 36: -93.5 ps)
+with 0 router violations, and the ECO -88.9 ps, hold -5.3 ps (+10.1 ps at
+finish), so T3 is not closed either.
+
+The routed trunks did stay up: each segment of the H holds 79 to 162 um of
+M6 or M7 and at most 1 um below M6. Yet the bank pins came at 447.9 to
+466.0 ps, only 12 to 18 ps before run 36's, and the latest clock pin at
+757.4 ps. The skew across the block passes at 114.6 ps. The arrivals along
+the H, from the finish stage's extraction at SS, show where the time goes:
+
+.. code-block:: text
+
+   cell                 input   output   wire on its output net
+   clock_bank_root       21.1     52.6   M6 91 um
+   clock_bank_trunk_1    66.6     97.6   M6 95 um
+   clock_bank_trunk_2   107.6    137.4   M6 95, M7 9 um
+   clock_bank_trunk_3   155.2    188.9   M6 95, M7 11 um
+   clock_bank_trunk_4   206.7    240.4   M6 95, M7 7 um
+   clock_bank_trunk_5   258.7    296.6   M6 162, M7 33 um
+   clock_bank_west_1    317.0    352.5   M6 83, M7 13 um
+   clock_bank_west_2    368.8    406.1   M6 161 um
+   clock_bank_column0_1 421.6    456.9   M7 129 um
+   u_bank0/clk          465.8
+
+Each ``BUFx24_ASAP7_75t_SL`` takes 30 to 38 ps, and each 95 um of M6 only 11
+to 15 ps. The H splits every segment into equal steps of at most
+``BANK_CLOCK_PITCH`` (120 um), so a 481 um trunk gets five buffers 96 um
+apart, and the nine buffers take some 306 of the 466 ps. With a buffer of about
+33 ps and M6 at 11.9 ohm and 0.176 fF per um, the spacing that gives the
+least delay per um is about sqrt(2 x 33 ps / (11.9 ohm x 0.176 fF per um²))
+= 177 um. Trial T4 lays the H at 180 um.
+
 Trial bank v8: macros tapped from flip-flop nets
 ------------------------------------------------
 
@@ -180,6 +220,17 @@ macros. The bank's latency is unchanged, so R5-2 and R6-1 stay open. Unset,
 the option rebuilds bank v5 exactly (same DEF, Liberty and GDS digests). A
 whole sign-off run of v8 was not made, because the top's whole run was using
 the machine, and the top has not been built on it.
+
+Trial bank v8 with a coarser tree
+---------------------------------
+
+On bank v8, the tree builder was given sink clusters of 32 and at most 60 um,
+and a slew aim of 65 ps at SS in place of 50 ps. It built 606 buffers in
+place of 825, still in 11 levels. The latest clock pin came at 295.7 ps
+(v8: 298.7 ps) and the skew rose to 62.6 ps, so it was not kept. The bank's
+earliest clock pin already comes about 200 ps after its pin, so the levels
+that the builder adds to balance the gated branches set the latency, not the
+leaf clusters.
 
 Not run or not checked
 ----------------------
