@@ -515,12 +515,14 @@ sign-off run. Pending means that the run does not exist yet.
        with about 5 ps to spare, and the plan does not show the routed
        layers behind the gap between 397 ps counted by stage and the 466 to
        478 ps measured on run 36.
-     - Calibrated on trial T1. Its tree stage priced the bank pins at
-       365 ps and the routed pins came at 403.5 to 410.8 ps, about 12% more,
-       as run 36 came about 12% over its 427 ps. The model is low by that much while
-       the router may take the trunks below M6.
+     - Calibrated on trials T1 and T3. Routed bank pins came about 12% after
+       the tree stage's price in both. Along T3's H, held on M6 and M7, each
+       ``BUFx24_ASAP7_75t_SL`` took 30 to 38 ps, against 27 ps in the model,
+       and the steps were 95 um, not 120 um. The plan now lays the H at
+       about 177 um, the spacing of least delay for that buffer.
      - Tree stage and ``make check-clock-highworth_l1`` on top run 36 and
-       trial T1 (run record *Clock re-plan trials*).
+       trials T1 and T3, and the arrivals along T3's H (run record *Clock
+       re-plan trials*).
    * - R6-3
      - high
      - Skew inside a bank is 95.1 ps against 60 ps, and the plan names no
@@ -589,9 +591,14 @@ sign-off run. Pending means that the run does not exist yet.
      - The plan does not say how the flow keeps the trunks on M6 and M7, nor
        how many M5 tracks the bank's pin plan keeps free beside the clock
        pin.
-     - Open. Trial T1 moves the banks only, and its routed bank pins still
-       come about 12% after the tree stage's price.
-     - Trial T1; a trial with the trunks held is still to be run.
+     - Tried. Trial T3 sets the router's clock layers to M6-M7, which
+       holds every trunk of the H on M6 and M7 (the column nets to the bank
+       pins excepted), and the bank pins came only 12 to 18 ps earlier
+       (447.9 to 466.0 ps), because the nine repeaters take 306 ps. The
+       bank's pin plan was not changed. Trial T4 spaces the repeaters at
+       180 um.
+     - Trials T1 and T3, and the arrivals along T3's H (run record *Clock
+       re-plan trials*).
    * - R6-10
      - medium
      - A 50 um west strip must carry some 2,300 port nets north and south to
