@@ -14,25 +14,28 @@ interface and eight copies of the hardened bank partition `l1_bank`, which holds
 
 **Status: the bank is signed off, the top is not.** The RTL is frozen
 (commit 7f222e6). The bank partition `l1_bank` is routed, streamed and signed
-off: SIGNOFF PASS in a whole, recorded run on bank run v5, repeated on this
-machine's rebuild of v5 (`runs/signoff.csv`, `runs/l1_bank_first_pass.rst`).
-The committed flow builds top run 36 (repeated exactly on a rebuild): the top
-is routed clean, and an ECO on its routed database closes setup and hold.
-A whole sign-off run on run 36 (`-j 12 --record`) passes `slack` at every
-corner in both modes (setup +1.6 ps at SS, hold +2.7 ps at FF), and DRC, LVS,
-grid, power, equivalence, gate-level simulation, mutants, coverage, crossings
-and the other groups that had reported when this was written; `electrical`
-is open on the slew limit at some 200 bank output pins at SS (review row
-R5-4), and the constraint audits, routing and `levels` were still running
-(`runs/highworth_l1_route.rst`). The earlier whole run on top run 30 failed
-on hold at 127 input paths, which run 36's ECO cured. A trial bank (v7) whose
-repairs drive the output pins to 200 ps cures the slew in the bank's views,
-but the top built on it has not closed (-66.1 ps after its best ECO trial),
-so it is not in the committed flow. The top also misses the insertion-delay
-limit and the skew across partitions, and flat timing with the banks by
-instance reads its ports worse than the flow does. The table gives each
-target against the last measured figure and the run that made it. Open items
-are listed in `signoff/pending`; runs are in `runs/`.
+off: SIGNOFF PASS in a whole, recorded run on bank run v5, repeated on the
+no-time-stamp GDS that the flow now writes (`runs/signoff.csv`,
+`runs/l1_bank_first_pass.rst`). The committed flow builds top run 36, which
+repeated exactly on rebuilds: the top is routed clean, and an ECO on its
+routed database closes setup and hold. A whole sign-off run on run 36 passes
+`slack` at every corner in both modes (setup +1.6 ps at SS, hold +2.7 ps at
+FF) and every other group that reported, except `electrical`, which is open
+on the slew limit at some 200 bank output pins (review row R5-4). The top's
+whole run is a serial chain of some 5.5 hours on this machine
+(`runs/signoff_time.rst`), so `make signoff` does not fit in six hours.
+
+The top misses the insertion-delay limit and both skew limits, and flat
+timing with the banks by instance reads its ports worse than the flow does.
+The clock was planned again (`doc/plan.rst`, Clock plan; review rows R6-1
+to R6-12), and trials of each part are in `runs/highworth_l1_clock.rst`:
+moving the banks west took the latest clock pin from 769.2 to 701.9 ps but
+did not close timing, holding the trunks on M6 and M7 gained only 12 to
+18 ps because the trunk's repeaters take most of the delay, and a bank whose
+SRAM clocks hang on flip-flop nets (trial v8) cuts the bank's skew from 95.1
+to 50.1 ps. None of these is in the committed settings yet. The table gives
+each target against the last measured figure and the run that made it.
+Open items are listed in `signoff/pending`; runs are in `runs/`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -49,8 +52,8 @@ are listed in `signoff/pending`; runs are in `runs/`.
 | Top hold slack | at least 0 | run 30: sign-off -10.2 ps at FF on 127 input paths (review row R5-8); run 31, inputs timed 20 ps earlier in the ECO: sign-off +2.7 ps FF, +10.1 ps TT, +21.7 ps SS; run 36: +2.8 ps FF at finish, sign-off +2.7 ps FF, +10.1 ps TT, +21.7 ps SS in both modes, `slack` 42 of 42 | whole sign-off runs on top runs 30 and 36; sign-off slack and electrical on top runs 31 and 36 |
 | Top routing | no violations | 0 router violations, 0 wiring faults | top runs 25, 30, 31 and 36 |
 | Top slew | at most 320 ps | sign-off 206 pins over at SS, 62 at TT, 48 at FF, worst u_bank6/rsp_data[164] 390.8 ps: bank outputs by the bank's timing view, and the buffers behind them (missed, review row R5-4); 203, 63 and 49 on run 31; 202, 62 and 48 on run 36, worst u_bank3/rsp_data[164] 394.0 ps; trial bank v7: worst output transition of its slow view 104.9 ps (v5 318.3), 4 pins at their limits after the top's route (trial not closed) | whole sign-off runs on top runs 30 and 36; top run 31; trial bank v7 and top trial 2 |
-| Insertion delay, clock pin to every flop and SRAM | at most 640 ps | 769.2 ps flat (missed); bank pins at 466.3 to 478.2 ps | `make check-clock-highworth_l1` on top runs 31 and 36 with bank v5 |
-| Skew within a partition, across the block | 60 ps, 120 ps | 95.1 ps in each bank, tag way 3 61.6 ps early; 137.6 ps across (both missed) | `make check-clock-highworth_l1` on top runs 31 and 36 |
+| Insertion delay, clock pin to every flop and SRAM | at most 640 ps | 769.2 ps flat (missed); bank pins at 466.3 to 478.2 ps; trials: 701.9 ps with the banks moved west (T1), 757.4 ps with the trunks on M6 and M7 (T3), neither closed in timing | `make check-clock-highworth_l1` on top runs 31 and 36 with bank v5, and on trials T1 and T3 |
+| Skew within a partition, across the block | 60 ps, 120 ps | 95.1 ps in each bank, tag way 3 61.6 ps early; 137.6 ps across (both missed); trial bank v8: 50.1 ps in the bank; trial T3: 114.6 ps across | `make check-clock-LEVEL` on top runs 31 and 36, trial bank v8 and trial T3 |
 | Hold buffers | under 7% of cell area | bank 5.67%; top 6.54% | `make check-cells-LEVEL` on bank v5 and top runs 31 and 36 |
 | SLVT cells | at most 25% | bank 11.24%; top 21.66% | `make check-cells-LEVEL` on bank v5 and top run 36 |
 | Flat setup and hold, SS and FF, both modes | at least 0 | bank alone +23.3 ps setup SS, +10.1 ps hold FF; top with 8 banks -42.6 ps setup SS func at input ports, hold -31.5 ps SS and -60.5 ps FF at output ports (missed; the banks move the ports' clock reference, review row R5-5); no unconstrained endpoint in either mode | `make check-flat-LEVEL` on bank v5 and top run 36 |
@@ -75,7 +78,7 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | `signoff/` | sign-off configuration for each level, locked limits, pending items |
 | `scripts/` | the floorplan and scan rule check |
 | `checks/` | the project's own flat timing, clock, cell-mix, scan shift and reset checks |
-| `doc/` | specification, interface, design review, model check, verification and own checks |
+| `doc/` | specification, interface, integration notes, budgets as built, design review, model check, verification and own checks |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Use
@@ -94,6 +97,9 @@ make check-sta            # flat timing, clock budget and cell mix of both level
 make scan reset-x         # scan shift and four-state reset simulations of the final netlists
 make model                # Murphi models, outside CI
 make signoff              # every level from a clean checkout to GDS, sign-off of each, then the own checks
+make views                # hand-off views of both levels in build/views (doc/integration.rst)
+make clock-report-LEVEL   # flat insertion delay and skew at SS and FF
+make budgets              # port and clock budgets as built (doc/budgets.rst)
 ```
 
 The test command is `make test`.
