@@ -173,6 +173,18 @@ apart, and the nine buffers take some 306 of the 466 ps. With a buffer of about
 least delay per um is about sqrt(2 x 33 ps / (11.9 ohm x 0.176 fF per um²))
 = 177 um. Trial T4 lays the H at 180 um.
 
+Trial T4: the H at 180 um
+-------------------------
+
+T4 is T3 with ``BANK_CLOCK_PITCH`` at 180 um, at 8 threads. The tree stage
+priced the bank pins at 344 to 345 ps (T3: 371.6 ps) and met setup
+(+0.7 ps) and hold (+10.0 ps). The route read -43.8 ps, the ECO -15.4 ps
+with hold +3.8 ps (+10.1 ps at finish) and 0 router violations, the best
+routed timing of the trials but not closed. Routed, the bank pins came at
+438.3 to 461.1 ps and the latest clock pin at 752.5 ps, with 140.7 ps across
+the block, so the price held no better after routing than in T3. The arrivals
+along T4's H were not read.
+
 Trial bank v8: macros tapped from flip-flop nets
 ------------------------------------------------
 
