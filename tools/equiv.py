@@ -25,6 +25,10 @@ def fail(message):
     sys.exit(1)
 
 
+class GateCopyRefused(Exception):
+    """A clock-gate copy that the step cannot fold, so the netlist is refused."""
+
+
 def say(message):
     print(f"equiv: {message}", flush=True)
 
@@ -202,8 +206,8 @@ def merge_gate_copies(text, level):
                 fail(f"clock gate {name} or {original} has no pin {pin}")
         for pin in ("ENA", "SE", "CLK"):
             if source(pins[pin]) != source(original_pins[pin]):
-                fail(f"clock-gate copy {name} takes {pin} from {source(pins[pin])}, "
-                     f"and {original} from {source(original_pins[pin])}")
+                raise GateCopyRefused(f"clock-gate copy {name} takes {pin} from {source(pins[pin])}, "
+                                      f"and {original} from {source(original_pins[pin])}")
         moved[pins["GCLK"]] = original_pins["GCLK"]
         dropped.append(span)
 
@@ -350,7 +354,11 @@ def main():
     say(f"{level}: netlist from {source}")
     text = write_netlist(source, work).read_text()
     text = drop_scan_outputs(text, level)
-    text, folded = merge_gate_copies(text, level)
+    try:
+        text, folded = merge_gate_copies(text, level)
+    except GateCopyRefused as refusal:
+        refused(level, source, str(refusal))
+        return
     if folded:
         say(f"{folded} clock-gate copies folded into their gates")
     if boxes:
@@ -376,13 +384,23 @@ def main():
     if code == 0:
         say(f"PASS: {summary}")
         return
-    # A miss that signoff/pending lists is printed and tolerated, as the
-    # flow's own checks do; any other miss fails the step.
-    key = f"equiv/{level}"
-    if key in pending_keys():
-        say(f"FAIL (listed in signoff/pending as {key}): {summary}")
-        return
     fail(f"{summary}; see {work / (job_name + '.out')} and {work / (job_name + '.log')}")
+
+
+# Databases before the clock tree, whose clock gates have no copies yet
+UNCOPIED = {"1_synth.v", "2_floorplan.odb", "3_place.odb"}
+
+
+def refused(level, source, reason):
+    """Tolerates only the refusal that signoff/pending lists: a netlist from the
+    clock tree on whose gate copies cannot be folded. Any checker verdict
+    other than equivalent, and any refusal of an earlier netlist, fails."""
+    key = f"equiv/{level}"
+    if key not in pending_keys():
+        fail(f"{level} {source.name}: {reason}")
+    if source.name in UNCOPIED:
+        fail(f"{level} {source.name}: {reason}; a netlist before the clock tree has no copies to refuse")
+    say(f"FAIL (netlist refused, listed in signoff/pending as {key}): {level} {source.name}: {reason}")
 
 
 def pending_keys():
