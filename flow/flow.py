@@ -63,9 +63,12 @@ STAGES = [
 STAGE_NAMES = [stage["name"] for stage in STAGES]
 
 # A stage prints 'flow-check: NAME = VALUE'. Counts must be zero, and a slack
-# below zero must be listed in signoff/pending as flow/LEVEL/STAGE/NAME.
+# below zero must be listed in signoff/pending as flow/LEVEL/STAGE/NAME, whose
+# reason gives the figure (the first negative one in ps) that it may not be
+# worse than.
 CHECK_LINE = re.compile(r"^flow-check: (\S+) = (\S+)\s*$")
 SLACK_CHECKS = {"setup_wns_ps", "hold_wns_ps"}
+LISTED_FIGURE = re.compile(r"(?<![\w.])(-\d+(?:\.\d+)?) ps\b")
 
 
 def fail(message):
@@ -198,23 +201,37 @@ def up_to_date(stamp_file, digest, build, stage, level):
     return set(stamp.get("outputs", {})) == set(outputs_of(stage, level))
 
 
-def pending_keys():
+def pending_rows():
     pending = ROOT / "signoff" / "pending"
     if not pending.is_file():
-        return set()
-    keys = set()
+        return {}
+    rows = {}
     for line in pending.read_text().splitlines():
-        words = line.split()
+        words = line.split(maxsplit=1)
         if words and not words[0].startswith("#"):
-            keys.add(words[0])
-    return keys
+            rows[words[0]] = words[1] if len(words) > 1 else ""
+    return rows
+
+
+def judge_slack(key, number, value, rows):
+    """A negative slack passes only when listed, and no worse than its listed figure."""
+    if number >= 0:
+        return None
+    if key not in rows:
+        return f"{value} (not listed in signoff/pending as {key})"
+    figure = LISTED_FIGURE.search(rows[key])
+    if not figure:
+        return f"{value} (signoff/pending lists {key} without a negative figure in ps)"
+    if round(number, 1) < float(figure.group(1)):
+        return f"{value} (worse than the {figure.group(1)} ps that signoff/pending lists as {key})"
+    return None
 
 
 def judge(level, stage, log_file):
     """Reads the stage's check lines; returns the failures."""
     failures = []
     seen = 0
-    allowed = pending_keys()
+    rows = pending_rows()
     for line in log_file.read_text(errors="replace").splitlines():
         match = CHECK_LINE.match(line)
         if not match:
@@ -228,8 +245,9 @@ def judge(level, stage, log_file):
             continue
         if name in SLACK_CHECKS:
             key = f"flow/{level}/{stage['name']}/{name.split('_')[0]}"
-            if number < 0 and key not in allowed:
-                failures.append(f"{name} = {value} (not listed in signoff/pending as {key})")
+            failure = judge_slack(key, number, value, rows)
+            if failure:
+                failures.append(f"{name} = {failure}")
         elif number != 0:
             failures.append(f"{name} = {value}")
     if stage["tool"] == "PNR" and seen == 0:
