@@ -121,9 +121,10 @@ because both stay low until well after the release. ``rst_n`` has no hold
 check, and ``test_mode`` bypasses both synchronisers in test.
 
 After the release each bank writes an invalid word into every tag entry.
-Both ready outputs rise in cycle 71 after ``rst_n`` rises and stay high, and
-eight ``fab_fill_credit`` pulses follow, one in each of cycles 72 to 79
-(``make reset-x-highworth_l1`` on top runs 31 and 36, from an all-x start,
+Both ready outputs rise at the 72nd rising edge of ``clk`` after ``rst_n``
+rises and stay high, and ``fab_fill_credit`` pulses once after each of the
+next 8 edges (*Highworth-L1 interface*, section Reset;
+``make reset-x-highworth_l1`` on top runs 31 and 36, from an all-x start,
 with no unknown control output). A request offered in the first ready cycle
 is served as on a cold cache, and the configuration registers hold their
 reset values. While ``rst_n`` is low, the fabric must set its credit count
@@ -199,8 +200,9 @@ Fabric ordering and configuration
 ---------------------------------
 
 The cache answers a store only after the fabric has accepted its write. The
-fabric must make accepted writes visible in acceptance order and perform each
-read after every write that it accepted before that read. With that order an
+fabric must make accepted writes visible in acceptance order, and perform
+each read after every write accepted before it and before every write
+accepted after it. With that order an
 answered store comes before every later request to any bank, and a load
 behind a store to the same sector reads the store's bytes. The whole
 contract, with the fill beats and their credits, is in *Highworth-L1
@@ -212,7 +214,8 @@ read and 4 for a write. ``req0_addr[7:0]`` selects the register, a write
 takes ``req0_data[63:0]``, and a read returns the register in
 ``rsp0_data[63:0]``. A packet on port 1 or at any other address gets a
 request error and has no other effect. The packets are answered in the west
-strip, and a write is seen by every request accepted after its response. The
+strip, and a write is seen by every request accepted in or after the cycle
+of its response. The
 registers (``ID``, ``ECC_COUNT`` and ``ECC_INJECT``) are given in
 *Highworth-L1 interface*, section Configuration registers.
 

@@ -57,6 +57,8 @@ In the tables, ``p`` is 0 or 1.
      - 64
      - Store byte enables
 
+A request that has not been accepted may be changed or withdrawn.
+
 .. list-table:: Response ports (west edge)
    :header-rows: 1
 
@@ -115,7 +117,7 @@ In the tables, ``p`` is 0 or 1.
    * - ``fab_req_data``
      - out
      - 512
-     - Write data; zero for reads
+     - Write data, free in the bytes that ``fab_req_mask`` does not enable; zero for reads
    * - ``fab_req_mask``
      - out
      - 64
@@ -218,7 +220,7 @@ and passes it to the fabric.
 Load-hit latency is at most 9 cycles from the accepting edge to the edge at
 which ``rspp_valid`` is sampled, at the farthest bank with no contention.
 Peak throughput is one request per port per cycle, when the two ports address
-different banks. Two requests for one bank in one cycle take two cycles. One
+different banks and no bank is sent more than 4 accesses in any 7 cycles. Two requests for one bank in one cycle take two cycles. One
 bank takes at most 4 accesses in any 7 cycles, the round trip of its input
 credits, so a stream that stays on one bank runs at about half rate.
 
@@ -241,7 +243,9 @@ as stale, and then scans its 64 sets. A line that is not owned is dropped. An
 owned line keeps only its written sectors valid. A stale fill returns its data
 to its load and is not installed. After the acquire, a written sector that the
 cache still holds returns this compute unit's last store to it, even when
-another agent wrote the sector later. Every other sector returns data no
+another agent wrote the sector later. Bytes of such a sector that this compute
+unit did not store keep the data that the cache filled, which can be older
+than the acquire. Every other sector returns data no
 older than any write that the fabric accepted before the acquire was sent to
 the banks. On an idle cache the response comes within 80
 cycles of acceptance.
@@ -255,7 +259,9 @@ nonzero bit in ``req0_addr[47:8]`` or an offset between registers, gets a
 request error. A write takes ``req0_data[63:0]`` and ignores the mask. A write
 to ``ID`` gets a request error and changes nothing. Bits of a register that
 the table does not name read as zero. A write is seen by every request
-accepted after its response.
+accepted in or after the cycle of its response. Configuration packets on
+port 0 are performed in acceptance order, so a read returns every write
+accepted before it.
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +277,7 @@ accepted after its response.
    * - 0x08
      - ``ECC_COUNT``
      - read, write clears
-     - [31:0] lookups that corrected a single-bit tag error, [63:32] lookups that found a double-bit tag error; both saturate. A write clears both, and errors counted in the cycle of the write are kept
+     - [31:0] lookups that corrected a single-bit tag error, [63:32] lookups that found a double-bit tag error; both saturate. A write clears the errors of every request answered before the write was accepted and keeps those of every request accepted with it or later; for others either may happen
    * - 0x10
      - ``ECC_INJECT``
      - read and write
@@ -324,7 +330,8 @@ Fabric contract
 - A read is answered by exactly one fill beat with its ``fab_req_id``. Beats may
   come in any order.
 - The fabric makes accepted writes visible in acceptance order, and performs
-  each read after every write accepted before it.
+  each read after every write accepted before it and before every write
+  accepted after it.
 - The cache has an 8-slot fill buffer. The fabric sends a beat only when it
   holds a credit, and spends one credit a beat. The cache returns one credit per
   ``fab_fill_credit`` pulse: 8 after the reset initialisation ends, and then one
@@ -345,9 +352,9 @@ The coalescer holds ``reqp_valid`` low while ``rst_n`` is low, and the register
 file ignores the response ports.
 
 Requests in flight when ``rst_n`` falls are dropped without a response. After
-``rst_n`` rises, every bank writes an invalid word into each of its tag entries,
-which takes about 70 cycles. The ready outputs then rise and the 8 fill credits
-are returned, one per cycle. A request offered in the first cycle of ready is
+``rst_n`` rises, every bank writes an invalid word into each of its tag entries.
+The ready outputs rise at the 72nd rising edge of ``clk`` after ``rst_n``
+rises, and the 8 fill credits pulse at the next 8 edges. A request offered in the first cycle of ready is
 accepted and served as on any cold cache. The configuration registers are at
 their reset values.
 

@@ -139,7 +139,7 @@ the top, and 3 response-buffer and 2 fabric-buffer credits in each bank.
      - 65 (``init_done``)
      - pass
    * - Top, routed with its ECO (top run 26), with routed banks
-     - 71 (both ready outputs), fill credits in cycles 72 to 79
+     - 72nd edge (both ready outputs), fill credits at the next 8 edges
      - pass
 
 Faulty copies

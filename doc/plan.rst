@@ -414,8 +414,9 @@ invalid word into all four ways of one set per cycle, without reading. The
 bank raises ``init_done`` 66 cycles after its ``rst_n`` rises (bank unit
 bench). A flip-flop at the top is set once all eight banks report
 ``init_done``, ready rises one edge later, and the fill buffer returns the 8
-fill credits one per cycle from the edge after that. The top's smoke bench
-measured ready 72 cycles after ``rst_n`` rose. The fabric holds no credit until
+fill credits one per cycle from the edge after that. The ready outputs rise
+at the 72nd rising edge of ``clk`` after ``rst_n`` rises, and the credits
+pulse at the next 8 edges. The fabric holds no credit until
 then, so no fill can meet the initialisation.
 
 Queues and credits
@@ -696,8 +697,8 @@ Each gate is an AND after the output's flip-flop, so the output falls with
 logic behind it is in reset. The two synchronisers release independently, so
 the east gates may open a cycle before or after the west ones. Neither east
 port can see this, because ``fab_req_valid`` stays low until a bank sends a
-request and ``fab_fill_credit`` until the initialisation ends, about 70 cycles
-later.
+request and ``fab_fill_credit`` until the initialisation ends, 72 edges of
+``clk`` later.
 
 The west synchroniser's internal copy is registered once in the west strip for
 the strip's own control logic, and twice at each column, once as the reset

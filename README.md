@@ -58,7 +58,7 @@ Open items are listed in `signoff/pending`; runs are in `runs/`.
 | SLVT cells | at most 25% | bank 11.24%; top 21.66% | `make check-cells-LEVEL` on bank v5 and top run 36 |
 | Flat setup and hold, SS and FF, both modes | at least 0 | bank alone +23.3 ps setup SS, +10.1 ps hold FF; top with 8 banks -42.6 ps setup SS func at input ports, hold -31.5 ps SS and -60.5 ps FF at output ports (missed; the banks move the ports' clock reference, review row R5-5); no unconstrained endpoint in either mode | `make check-flat-LEVEL` on bank v5 and top run 36 |
 | Scan shift through every chain | every chain | bank 2 of 2 (5,279 and 5,272 flops); top 8 of 8 (16,285 to 16,301 flops through the banks) | `make scan-LEVEL` on bank v5 and top runs 31 and 36 |
-| No unknown control output after reset | none | none at either level; top ready 71 cycles after reset, fill credits in cycles 72 to 79 | `make reset-x-LEVEL` on bank v5 and top runs 31 and 36 |
+| No unknown control output after reset | none | none at either level; top ready at the 72nd clock edge after reset, fill credits at the next 8 edges | `make reset-x-LEVEL` on bank v5 and top runs 31 and 36 |
 | Cells | about 290,000 | 8 x 29,825 + 89,434 = 328,034 synthesized | synthesis by the flow, RTL 7f222e6 |
 | Die outline | derived | 842.4 x 526.5 um, 443,524 um² | `doc/plan.rst`, RTL freeze |
 
