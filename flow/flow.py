@@ -266,7 +266,15 @@ def run_stage(level, stage, settings, build, force):
     stamp_file = stamps / f"{stage['name']}.json"
     outputs = outputs_of(stage, level)
     if not force and up_to_date(stamp_file, digest, build, stage, level):
-        print(f"flow: {level} {stage['name']} is up to date")
+        stamp = json.loads(stamp_file.read_text())
+        if not stamp.get("failed"):
+            print(f"flow: {level} {stage['name']} is up to date")
+            return
+        # The stage's products stand, and only its checks failed. They are
+        # judged again from its logs, since signoff/pending is no input.
+        print(f"flow: {level} {stage['name']} is up to date; its checks are judged again")
+        logs_written = [logs / name for name in stamp.get("logs", [])]
+        judge_or_fail(level, stage, logs_written, stamp_file, stamp)
         return
     stamp_file.unlink(missing_ok=True)
     for name in outputs:
@@ -310,15 +318,25 @@ def run_stage(level, stage, settings, build, force):
     missing = [name for name in outputs if not (build / name).is_file()]
     if missing:
         fail(f"{level} {stage['name']} left no {', '.join(missing)}")
+    digests = {name: digest_file(build / name) for name in outputs}
+    stamp = {"inputs": digest, "outputs": digests, "logs": [log_file.name for log_file in logs_written]}
+    judge_or_fail(level, stage, logs_written, stamp_file, stamp)
+
+
+def judge_or_fail(level, stage, logs_written, stamp_file, stamp):
+    """Judges the stage's logs; the stamp records a failure, so that the stage counts as done only once it passes."""
     failures = []
     for log_file in logs_written:
+        if not log_file.is_file():
+            failures.append(f"its log {log_file.name} is missing")
+            continue
         failures += judge(level, stage, log_file)
+    stamp["failed"] = bool(failures)
+    stamp_file.write_text(json.dumps(stamp, indent=1) + "\n")
     if failures:
         for item in failures:
             print(f"flow: {level} {stage['name']} check failed: {item}", file=sys.stderr)
         fail(f"{level} {stage['name']} failed its checks")
-    digests = {name: digest_file(build / name) for name in outputs}
-    stamp_file.write_text(json.dumps({"inputs": digest, "outputs": digests}, indent=1) + "\n")
 
 
 def draw(level, build, stages):
