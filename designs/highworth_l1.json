@@ -70,6 +70,7 @@
       "+test=backpressure",
       "+test=reset",
       "+test=ecc",
+      "+test=ecc_replay",
       "+test=errors",
       "+test=acquire",
       "+test=stores",

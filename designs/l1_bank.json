@@ -71,6 +71,7 @@
       "+test=backpressure",
       "+test=reset",
       "+test=ecc",
+      "+test=ecc_replay",
       "+test=errors",
       "+test=acquire",
       "+test=stores",
