@@ -280,6 +280,8 @@ def write_job(work, top, libraries, netlist, job_name, threads, wall):
 
 
 def check(work, job_name, wall):
+    # A report left by an earlier job must not lend this one its verdict.
+    (work / f"{job_name}.report.json").unlink(missing_ok=True)
     command = tool("EQUIV", "eqcheck") + ["--config", f"{job_name}.yaml"]
     say(f"{' '.join(command)} in {work} (budget {wall} s)")
     start = time.time()
