@@ -79,8 +79,8 @@ def write_reference(level, design, libraries, boxes, work, threads):
 
 # NETLIST
 def latest_netlist(build):
-    """The newest of the final netlist, the clock tree's database and the placed database."""
-    candidates = [build / name for name in ("6_final.v", "4_cts.odb", "3_place.odb")]
+    """The newest of the final netlist and the databases of the ECO, route, clock tree and placement."""
+    candidates = [build / name for name in ("6_final.v", "5_1_eco.odb", "5_route.odb", "4_cts.odb", "3_place.odb")]
     found = [path for path in candidates if path.is_file()]
     if not found:
         fail(f"none of {', '.join(str(path) for path in candidates)} exists")
