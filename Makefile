@@ -123,4 +123,4 @@ test-layout:
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early-l1_bank early-highworth_l1
 	$(MAKE) --no-print-directory equiv-l1_bank
-	$(MAKE) --no-print-directory equiv-highworth_l1 EQUIV_ARGS="--netlist build/highworth_l1/3_place.odb"
+	$(MAKE) --no-print-directory equiv-highworth_l1 EQUIV_ARGS="--netlist build/highworth_l1/5_1_eco.odb"
