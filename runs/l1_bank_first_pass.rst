@@ -620,3 +620,79 @@ flow). The flow's figures equal those of v5 (setup +23.3 ps and hold
    PASS  ir           2 of 2 items passed, 1717 s
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS l1_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Bank v9: the mended tag pipeline
+--------------------------------
+
+The tag ECC correction cycle wrote a fill's or a store's word into the way
+with the error even when the operation replayed for want of response or
+fabric space, so a replayed fill left its tag over the old line's data. The
+mend gates the word of the correction cycle by the operation's completion
+(``bank_tag_pipeline.sv``), and the bench's new ``ecc_replay`` run fails on
+the RTL before it. The netlist changed (29,953 cells synthesized against
+29,825), and with it the placement, so the bank was laid out again.
+
+With the committed settings of v5 (placement density 0.62), the repairs at
+global route added 970 buffers and 1,374 hold buffers, and only their nets
+were routed again. Global routing then put 8% of the die over what detailed
+routing can fill, up to 136% at (112.9, 176.7) um, and the router stopped
+after five rounds:
+
+.. code-block:: text
+
+   [WARNING DRT-9910] 25 violations are left after 5 rounds; this call does not close the route.
+   flow-check: setup_wns_ps = -71.2
+   flow-check: router_violations = 25
+
+The markers sat at the west end of the lower row gap (x 40, y 85 to 92 um),
+in the top-left corner and along the bottom edge, and the worst setup
+paths ended at data macro write data over detoured wires. Two trials ran
+side by side from the tree, four threads each:
+
+.. list-table:: Routing trials on the v9 netlist
+   :header-rows: 1
+
+   * - Trial
+     - Result
+   * - Density 0.62, every net routed again after the repairs
+     - 74 markers in the twelfth iteration, stopped
+   * - Density 0.58, every net routed again after the repairs
+     - clean in 593 s, setup +2.8 ps, hold +10.2 ps, 0 wiring faults
+
+The second is committed (``flow/l1_bank/settings.tcl``) and rebuilt v9
+exactly. Figures of v9 against v5:
+
+.. list-table:: Bank v9 against v5
+   :header-rows: 1
+
+   * - Figure
+     - v5
+     - v9
+   * - Flow setup and hold at finish
+     - +23.3 ps, +10.1 ps
+     - +2.8 ps, +10.2 ps
+   * - Sign-off setup, SS / TT / FF
+     - +28.2 / +92.7 / +125.8 ps
+     - +8.6 / +100.0 / +142.0 ps
+   * - Sign-off hold, SS / TT / FF
+     - +28.3 / +18.7 / +9.4 ps
+     - +22.2 / +11.2 / +4.9 ps
+   * - Flat setup at SS, hold at FF (own check)
+     - +23.3 ps, +10.1 ps
+     - -0.5 ps at ``fab_data[170]``, +3.8 ps
+   * - Clock skew with the macros (own check)
+     - 95.1 ps, tag way 3 61.6 ps early
+     - 118.8 ps, data macro 2 82.8 ps early
+   * - Latest clock pin
+     - 291.7 ps
+     - 295.9 ps
+   * - Hold buffers, SLVT
+     - 5.67%, 11.24%
+     - 5.21%, 13.73%
+   * - Scan chains
+     - 5,279 and 5,272 flops
+     - 5,292 and 5,259 flops
+
+The flat miss of 0.5 ps and the skew are listed open. The lower density
+took 20 ps of setup margin. The tree did not move the macros' clock pins
+to the registers' mean, as on v5 (review row R6-3).

@@ -71,3 +71,12 @@ eco_t2,highworth_l1,eco,-153.2,-53187.0,1.3,,0,268110,"trial on bank v7 with the
 eco_t3,highworth_l1,eco,-84.2,,1.2,,0,,"trial: ECO of trial 2's route with ECO_LATE_BUFFERS {25 40 BUFx4f_ASAP7_75t_SL {BUFx2_* BUFx3_*} *[./]*}: 2617 buffers sized up; worst fab_fill_data[29] to u_fill_buffer.beat_data[29] through two BUFx2_ASAP7_75t_R; not kept"
 eco_t4,highworth_l1,eco,-66.1,,1.0,,0,,"trial: as trial 3 from any startpoint: 2641 buffers sized up at the step's 1000 endpoints; not kept"
 route_t5,highworth_l1,route,-163.8,,-24.9,,0,,"trial on bank v7 with PORT_INPUT_GROUPS, trial 4's late buffer step and BUFx2_*/BUFx3_* barred at the top: place +58.3, tree -4.6 (hold -6.7); ECO stopped at the reset bypass step on a gate that synthesis mapped differently; not kept"
+v9_062,l1_bank,route,-71.2,-569.2,9.7,,25,,"mended tag pipeline (29953 cells) at density 0.62 with the committed v5 settings: 8% of the die over capacity after the repairs, up to 136% at (112.9 176.7); 25 markers after 5 rounds; not kept"
+v9_reroute,l1_bank,route,,,,,,,"trial: density 0.62 with every net routed again after the repairs; 74 markers in the twelfth iteration, stopped"
+v9,l1_bank,finish,2.8,0.0,10.2,,0,19247,"density 0.58 and every net routed again after the repairs; sign-off setup +8.6 ps SS, hold +4.9 ps FF; flat -0.5 ps at fab_data[170]; skew 118.8 ps, data macro 2 82.8 ps early; hold buffers 5.21%, SLVT 13.73%"
+place_37,highworth_l1,place,38.1,,,,,,"committed flow on bank v9"
+cts_37,highworth_l1,cts,-25.3,,0.8,,,,"fab_req_ready to the fabric port's skid register"
+route_37,highworth_l1,route,-187.7,-95298.5,9.8,,0,,"response buffer entries to the east groups over weak repair cells on long wires"
+eco_37,highworth_l1,eco,-108.0,,0.7,,0,,"rounds stall at -150.7 ps; ends within reach to -108.0 ps; 1075 endpoints"
+finish_37,highworth_l1,finish,-108.0,,6.6,,0,268198,"171801 cells, hold buffers 7.30%, SLVT 26.20%; latest clock pin 768.5 ps"
+eco_37a,highworth_l1,eco,-98.8,,-10.0,,0,,"trial: ECO_LATE_BUFFERS {120 60 BUFx4f_ASAP7_75t_SL {BUFx2_* BUFx3_*} *}: 735 buffers sized up; hold broken; not kept"
