@@ -164,7 +164,8 @@ def reconnect_bank_scan_inputs(text):
 
 
 # CLOCK-GATE COPIES
-BUFFER = re.compile(r"BUFx\w+_ASAP7_75t_\w+$")
+BUFFER = re.compile(r"(BUFx\w+|HB\w+)_ASAP7_75t_\w+$")
+INVERTER = re.compile(r"(CK)?INV\w+_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"ICGx\w+_ASAP7_75t_\w+$")
 COPY = re.compile(r"^(.*)_copy\d+$")
 
@@ -176,19 +177,27 @@ def merge_gate_copies(text, level):
     powers up with a latch state of its own, so the checker finds no relation
     between the registers within its budget. A copy is folded only when its
     ENA, SE and CLK reach the same nets as the original's through buffers
-    alone, which makes the two outputs equal. Its loads then move to the
-    original's output, and the copy is dropped.
+    and inverters, with as many inverters on each side modulo two, which
+    makes the two outputs equal. Its loads then move to the original's
+    output, and the copy is dropped.
     """
     cells = list(instances(text))
-    driver = {pins["Y"]: pins["A"] for cell, name, pins, span in cells
-              if BUFFER.match(cell) and "A" in pins and "Y" in pins}
+    driver = {}
+    for cell, name, pins, span in cells:
+        if "A" in pins and "Y" in pins:
+            if BUFFER.match(cell):
+                driver[pins["Y"]] = (pins["A"], 0)
+            elif INVERTER.match(cell):
+                driver[pins["Y"]] = (pins["A"], 1)
 
     def source(net):
         seen = set()
+        parity = 0
         while net in driver and net not in seen:
             seen.add(net)
-            net = driver[net]
-        return net
+            net, inverted = driver[net]
+            parity ^= inverted
+        return (net, parity)
 
     gates = {name.strip(): (pins, span) for cell, name, pins, span in cells if CLOCK_GATE.match(cell)}
     moved = {}
