@@ -11,10 +11,13 @@ The ports are specified in *Highworth-L1 interface*, section Ports, and the
 outline is derived in *Highworth-L1 design specification*, section
 Floorplan.
 
-The bank is signed off (bank v5), and the block is not. The whole sign-off
-run on top run 36 meets setup and hold at every corner in both modes, with
-setup +1.6 ps at SS and hold +2.7 ps at FF. What is still open is listed at
-the end of these notes.
+The block is not signed off. The bank on the present RTL is bank v9, and
+the top built on it (top run 37) misses setup by 108.0 ps at SS after its
+ECO, on paths from the response buffers to the east groups. The last top
+that met setup and hold, run 36 on bank v5 (setup +1.6 ps at SS and hold
++2.7 ps at FF in its whole sign-off run), was built on RTL with the tag ECC
+fault that the present RTL mends, so it is no hand-off candidate. What is
+still open is listed at the end of these notes.
 
 Ports and budgets
 -----------------
@@ -291,7 +294,7 @@ Reading the top as a macro
 ``make views-read`` reads the top's LEF and SS Liberty into a fresh OpenROAD
 session with the kit's technology and cell LEFs and SS Liberty only, and
 writes ``build/views/highworth_l1/read.log``. The figures below are from the
-views of top run 36 with bank v5.
+views of top run 37 with bank v9, and equal those of run 36.
 
 .. list-table::
    :header-rows: 1
@@ -347,18 +350,21 @@ Open items
        ``rsp0_data`` and ``rsp1_data``. The banks' later registers move the
        reference of the port budgets
      - ``make check-flat-highworth_l1`` on top run 36
-   * - Hold in the ECO with its margins in force
-     - -4.5 ps at ``u_fill_buffer.beat_data[11]``, where sign-off reads
-       +2.7 ps at FF
-     - top runs 31 and 36
+   * - Setup after the ECO and at finish
+     - -108.0 ps at SS on 1,075 endpoints, from the response buffer entries
+       to the east groups and response ports over weak repair cells on long
+       wires. Hold meets (+6.6 ps at FF at finish)
+     - top run 37 with bank v9
+   * - Hold buffers and SLVT cells
+     - 7.30% of the cell area (under 7) and 26.20% of the cells (at most 25)
+     - top run 37
 
 The clock misses its insertion delay and skew limits, as given under Clock
-(review rows R5-2 and R5-3). The stages before the ECO miss setup by 0.7 ps
-after the clock tree (top run 24) and by 93.5 ps after routing (top run 25),
-and the ECO closes both. The project's own equivalence step refuses the
-netlists from the clock tree on, because repair rebuilds the enable logic of
-some clock gate copies, and sign-off's equivalence check proves the final
-netlist (whole sign-off run on top run 36). Scan capture is not simulated,
+(review rows R5-2 and R5-3); top run 37 reads 768.5 ps at the latest pin,
+118.7 ps of skew in each bank and 140.4 ps across. On run 37 the stages miss
+setup by 25.3 ps after the clock tree, by 187.7 ps after routing and by
+108.0 ps after the ECO. The project's own equivalence step proves the ECO's
+database and the final netlist of run 37 equal to the RTL. Scan capture is not simulated,
 since the checks only shift. The top's static drop is not recorded, and the
 power of the whole block is not measured. The block is therefore not signed
 off, and only a SIGNOFF PASS of a whole sign-off run counts.
