@@ -70,7 +70,6 @@
       "+test=backpressure",
       "+test=reset",
       "+test=ecc",
-      "+test=ecc_replay",
       "+test=errors",
       "+test=acquire",
       "+test=stores",

@@ -71,7 +71,6 @@
       "+test=backpressure",
       "+test=reset",
       "+test=ecc",
-      "+test=ecc_replay",
       "+test=errors",
       "+test=acquire",
       "+test=stores",

@@ -2647,6 +2647,11 @@ module highworth_l1_tb;
       "backpressure": test_backpressure();
       "reset": test_reset();
       "ecc": begin
+        test_ecc_replay();
+        reset_assert();
+        reset_release(10);
+        wait_ready(400);
+        tick(8);
         test_ecc_bits();
         test_ecc();
         test_ecc_fills();
