@@ -696,3 +696,48 @@ exactly. Figures of v9 against v5:
 The flat miss of 0.5 ps and the skew are listed open. The lower density
 took 20 ps of setup margin. The tree did not move the macros' clock pins
 to the registers' mean, as on v5 (review row R6-3).
+
+Sign-off of v9
+~~~~~~~~~~~~~~
+
+A first whole run (``-j 4``, no record) passed every group that reported
+in 1.8 hours beside the top's flow, among them slack, electrical, routing,
+grid, power and ir, and was stopped to take the bench's new run. The second,
+recorded run (``-j 6``) failed on the bench's size alone:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 99 s
+         fail bench/runs: 13 runs (at most 12)
+   SIGNOFF FAIL l1_bank (not signed off): 27 passed; failed: design; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The replay sequence was then moved to the head of the ``ecc`` run, with a
+reset before the rest of that run. The other figures of the second run:
+
+.. list-table:: Sign-off figures of v9 (second run)
+   :header-rows: 1
+
+   * - Figure
+     - v5
+     - v9
+   * - Setup slack, SS / TT / FF
+     - +28.2 / +92.7 / +125.8 ps
+     - +8.6 / +100.0 / +142.0 ps
+   * - Hold slack, SS / TT / FF
+     - +28.3 / +18.7 / +9.4 ps
+     - +22.2 / +11.2 / +4.9 ps
+   * - Clock slew at TT, worst pin
+     - 40.8 ps
+     - 43.0 ps
+   * - Static drop, worse rail
+     - 0.57%
+     - 0.64% (4.45 mV)
+   * - Wire
+     - 501,780 um
+     - 520,687 um
+   * - Power (macros)
+     - 87.6 mW (81.3 mW)
+     - 87.8 mW (81.3 mW)
+   * - Mutants caught, coverage
+     - 93.3%, 100% of lines and branches
+     - 93.3% (control 90.0%), 100% of lines and branches

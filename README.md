@@ -10,56 +10,57 @@ rest. The top level `highworth_l1` holds the ports, the crossbars, the fabric
 interface and eight copies of the hardened bank partition `l1_bank`, which holds
 8 data SRAMs and 4 tag SRAMs: 96 SRAMs in all.
 
-![Routed top level after its ECO, run 36](runs/highworth_l1_eco.png)
+![Routed top level after its ECO, run 37](runs/highworth_l1_eco.png)
 
-**Status: the bank is signed off, the top is not.** The RTL is frozen
-(commit 7f222e6). The bank partition `l1_bank` is routed, streamed and signed
-off: SIGNOFF PASS in a whole, recorded run on bank run v5, repeated on the
-no-time-stamp GDS that the flow now writes (`runs/signoff.csv`,
-`runs/l1_bank_first_pass.rst`). The committed flow builds top run 36, which
-repeated exactly on rebuilds: the top is routed clean, and an ECO on its
-routed database closes setup and hold. A whole sign-off run on run 36 passes
-`slack` at every corner in both modes (setup +1.6 ps at SS, hold +2.7 ps at
-FF) and every other group that reported, except `electrical`, which is open
-on the slew limit at some 200 bank output pins (review row R5-4). The top's
-whole run is a serial chain of some 5.5 hours on this machine
-(`runs/signoff_time.rst`), so `make signoff` does not fit in six hours.
+**Status: the bank is signed off, the top is not.** The RTL was frozen at
+commit 7f222e6 and mended at commit 53352a6: in the tag ECC correction
+cycle a fill or store that replayed for want of queue space wrote its tag
+word ahead of its data, and later hits returned the old line's data. The
+bench's `ecc_replay` run fails on the RTL before the mend. Both levels were
+laid out again on the mended RTL from their committed settings, not patched
+by an ECO. The bank (run v9, placement density 0.58) routes clean and gives
+BANK_VERDICT (`runs/l1_bank_first_pass.rst`, Bank v9). The top built on it
+(run 37) routes clean but misses setup by 108.0 ps at SS after its ECO, on
+paths from the response buffers to the east groups, and misses the hold
+buffer and SLVT shares (`runs/highworth_l1_route.rst`, Run 37). Run 36, the
+last top that met setup and hold (sign-off +1.6 ps at SS, +2.7 ps at FF),
+was built on the RTL before the mend. TOP_IR The top's whole sign-off run is
+a serial chain of some 5.5 hours on this machine (`runs/signoff_time.rst`),
+so `make signoff` does not fit in six hours, and no whole top run was made
+on run 37.
 
-The top misses the insertion-delay limit and both skew limits, and flat
+The top also misses the insertion-delay limit and both skew limits, and flat
 timing with the banks by instance reads its ports worse than the flow does.
 The clock was planned again (`doc/plan.rst`, Clock plan; review rows R6-1
-to R6-12), and trials of each part are in `runs/highworth_l1_clock.rst`:
-moving the banks west took the latest clock pin from 769.2 to 701.9 ps but
-did not close timing, holding the trunks on M6 and M7 gained only 12 to
-18 ps because the trunk's repeaters take most of the delay, and a bank whose
-SRAM clocks hang on flip-flop nets (trial v8) cuts the bank's skew from 95.1
-to 50.1 ps. None of these is in the committed settings yet. The table gives
-each target against the last measured figure and the run that made it.
-Open items are listed in `signoff/pending`; runs are in `runs/`.
+to R6-12), and trials of each part are in `runs/highworth_l1_clock.rst`.
+None of these is in the committed settings yet. The table gives each target
+against the last measured figure and the run that made it. Open items are
+listed in `signoff/pending`; runs are in `runs/`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Load data per cycle, sustained hits | at least 128 B | 128 B | sign-off bench, `+test=workload`, RTL 7f222e6 |
+| Load data per cycle, sustained hits | at least 128 B | 128 B | sign-off bench, `+test=workload`, RTL 7f222e6 and bank run on RTL 53352a6 |
 | Load-hit latency, farthest bank | at most 10 cycles | 9 cycles | same |
 | Agent acquire on an idle cache | at most 80 cycles | 72 cycles | same |
-| Mutants caught, general and control | 85%, 70% | bank 28/30, 18/20; top 27/30, 19/20 | sign-off mutants, RTL 7f222e6 |
-| Coverage, lines and branches | 90% | bank 100%, 100%; top 100%, 99.3% | sign-off coverage, RTL 7f222e6 |
-| Bank setup slack, 833 ps | at least 0 | +28.2 ps SS, +92.7 TT, +125.8 FF | bank sign-off, run v5, commit 3d5978e, `runs/l1_bank_first_pass.rst` |
-| Bank hold slack | at least 0 | +28.3 ps SS, +18.7 TT, +9.4 FF | same |
-| Bank static IR drop | 1.0% | 0.56% VDD, 0.57% VSS | same |
-| Bank clock slew at TT | 60 ps | 40.8 ps | same |
-| Top setup slack at SS | at least 0 | +8.6 ps placed (run 24); -0.7 ps after the tree; -93.5 ps routed; after the ECO +0.1 ps (run 30; sign-off +0.2 ps), +0.3 ps (run 31; sign-off -2.2 ps on eight paths) and +0.3 ps (run 36, slow buffers behind the banks sized up; sign-off +1.6 ps at SS, +80.4 TT, +120.8 FF in the whole run) | top runs 24, 25 (route repeated in runs 28 to 36), 30, 31 and 36; whole sign-off run on run 36, `runs/highworth_l1_route.rst` |
-| Top hold slack | at least 0 | run 30: sign-off -10.2 ps at FF on 127 input paths (review row R5-8); run 31, inputs timed 20 ps earlier in the ECO: sign-off +2.7 ps FF, +10.1 ps TT, +21.7 ps SS; run 36: +2.8 ps FF at finish, sign-off +2.7 ps FF, +10.1 ps TT, +21.7 ps SS in both modes, `slack` 42 of 42 | whole sign-off runs on top runs 30 and 36; sign-off slack and electrical on top runs 31 and 36 |
-| Top routing | no violations | 0 router violations, 0 wiring faults | top runs 25, 30, 31 and 36 |
+| Mutants caught, general and control | 85%, 70% | bank 28/30, 18/20; top 27/30, 19/20 | bank sign-off on RTL 53352a6 with `ecc_replay`; top sign-off mutants on RTL 7f222e6 (not run again) |
+| Coverage, lines and branches | 90% | bank 100%, 100%; top 100%, 99.3% | bank sign-off on RTL 53352a6; top on RTL 7f222e6 (not run again) |
+| Bank setup slack, 833 ps | at least 0 | +8.6 ps SS, +100.0 TT, +142.0 FF | bank sign-off, run v9, `runs/l1_bank_first_pass.rst` |
+| Bank hold slack | at least 0 | +22.2 ps SS, +11.2 TT, +4.9 FF | same |
+| Bank static IR drop | 1.0% | 0.64% on the worse rail (4.45 mV) | same |
+| Bank clock slew at TT | 60 ps | `clocks` 10 of 10 passed | same |
+| Top setup slack at SS | at least 0 | run 37 (bank v9): +38.1 ps placed, -25.3 ps after the tree, -187.7 ps routed, -108.0 ps after the ECO and at finish (missed); run 36 (bank v5, RTL before the mend): +0.3 ps after the ECO, sign-off +1.6 ps at SS | top runs 37 and 36, `runs/highworth_l1_route.rst` |
+| Top hold slack | at least 0 | run 37: +0.7 ps after the ECO with its margins, +6.6 ps at FF at finish; run 36: sign-off +2.7 ps FF, +10.1 ps TT, +21.7 ps SS in both modes | top run 37; whole sign-off run on top run 36 |
+| Top routing | no violations | 0 router violations, 0 wiring faults | top runs 36 and 37 |
 | Top slew | at most 320 ps | sign-off 206 pins over at SS, 62 at TT, 48 at FF, worst u_bank6/rsp_data[164] 390.8 ps: bank outputs by the bank's timing view, and the buffers behind them (missed, review row R5-4); 203, 63 and 49 on run 31; 202, 62 and 48 on run 36, worst u_bank3/rsp_data[164] 394.0 ps; trial bank v7: worst output transition of its slow view 104.9 ps (v5 318.3), 4 pins at their limits after the top's route (trial not closed) | whole sign-off runs on top runs 30 and 36; top run 31; trial bank v7 and top trial 2 |
-| Insertion delay, clock pin to every flop and SRAM | at most 640 ps | 769.2 ps flat (missed); bank pins at 466.3 to 478.2 ps; trials: 701.9 ps with the banks moved west (T1), 757.4 ps with the trunks on M6 and M7 (T3), neither closed in timing | `make check-clock-highworth_l1` on top runs 31 and 36 with bank v5, and on trials T1 and T3 |
-| Skew within a partition, across the block | 60 ps, 120 ps | 95.1 ps in each bank, tag way 3 61.6 ps early; 137.6 ps across (both missed); trial bank v8: 50.1 ps in the bank; trial T3: 114.6 ps across | `make check-clock-LEVEL` on top runs 31 and 36, trial bank v8 and trial T3 |
-| Hold buffers | under 7% of cell area | bank 5.67%; top 6.54% | `make check-cells-LEVEL` on bank v5 and top runs 31 and 36 |
-| SLVT cells | at most 25% | bank 11.24%; top 21.66% | `make check-cells-LEVEL` on bank v5 and top run 36 |
-| Flat setup and hold, SS and FF, both modes | at least 0 | bank alone +23.3 ps setup SS, +10.1 ps hold FF; top with 8 banks -42.6 ps setup SS func at input ports, hold -31.5 ps SS and -60.5 ps FF at output ports (missed; the banks move the ports' clock reference, review row R5-5); no unconstrained endpoint in either mode | `make check-flat-LEVEL` on bank v5 and top run 36 |
-| Scan shift through every chain | every chain | bank 2 of 2 (5,279 and 5,272 flops); top 8 of 8 (16,285 to 16,301 flops through the banks) | `make scan-LEVEL` on bank v5 and top runs 31 and 36 |
-| No unknown control output after reset | none | none at either level; top ready at the 72nd clock edge after reset, fill credits at the next 8 edges | `make reset-x-LEVEL` on bank v5 and top runs 31 and 36 |
-| Cells | about 290,000 | 8 x 29,825 + 89,434 = 328,034 synthesized | synthesis by the flow, RTL 7f222e6 |
+| Top static IR drop, with the eight banks' power | 2.0% | TOP_IR_FIG | TOP_IR_RUN |
+| Insertion delay, clock pin to every flop and SRAM | at most 640 ps | 768.5 ps flat (missed); trials on bank v5: 701.9 ps with the banks moved west (T1), 757.4 ps with the trunks on M6 and M7 (T3), neither closed in timing | `make check-clock-highworth_l1` on top run 37, trials T1 and T3 |
+| Skew within a partition, across the block | 60 ps, 120 ps | 118.7 ps in each bank, data macro 2 82.8 ps early; 140.4 ps across (both missed); trial bank v8: 50.1 ps in the bank; trial T3: 114.6 ps across | `make check-clock-LEVEL` on bank v9 and top run 37, trial bank v8 and trial T3 |
+| Hold buffers | under 7% of cell area | bank 5.21%; top 7.30% (missed; 6.54% on run 36) | `make check-cells-LEVEL` on bank v9 and top run 37 |
+| SLVT cells | at most 25% | bank 13.73%; top 26.20% (missed; 21.66% on run 36) | `make check-cells-LEVEL` on bank v9 and top run 37 |
+| Flat setup and hold, SS and FF, both modes | at least 0 | bank alone -0.5 ps setup SS at `fab_data[170]` (missed), +3.8 ps hold FF; top with 8 banks -116.0 ps setup SS func, hold -42.6 ps SS and -59.5 ps FF at the response outputs (missed; review row R5-5) | `make check-flat-LEVEL` on bank v9 and top run 37 |
+| Scan shift through every chain | every chain | bank 2 of 2 (5,292 and 5,259 flops); top 8 of 8 (16,285 to 16,301 flops through the banks) | `make scan-LEVEL` on bank v9 and top run 37 |
+| No unknown control output after reset | none | none at either level; top ready at the 72nd clock edge after reset, fill credits at the next 8 edges | `make reset-x-LEVEL` on bank v9 and top run 37 |
+| Cells | about 290,000 | 8 x 29,953 + 87,369 = 326,993 synthesized | synthesis by the flow, RTL 53352a6 |
 | Die outline | derived | 842.4 x 526.5 um, 443,524 um² | `doc/plan.rst`, RTL freeze |
 
 Figures that rest on the SRAMs' typical-only timing views are estimates.
