@@ -179,15 +179,17 @@ and 2.0% for the top.
    * - Figure
      - Measured
      - Run
-   * - Bank static drop (1.0%), VDD and VSS
-     - 0.56% (3.92 mV), 0.57% (4.01 mV)
-     - bank v5
+   * - Bank static drop (1.0%), worse rail
+     - 0.64% (4.45 mV)
+     - bank v9
    * - Top static drop (2.0%)
-     - passed, figure not recorded
-     - whole sign-off run on top run 30
+     - passed on the top's own 63.7 mW only, figure not recorded; with the
+       eight banks counted at their own runs' 87.83 mW each, not yet measured
+     - whole sign-off run on top run 30; ``--only power,ir,levels`` on top
+       run 37, unfinished
    * - Bank power
-     - 87.6 mW, 81.3 mW of it in the SRAMs
-     - bank v5
+     - 87.8 mW, 81.3 mW of it in the SRAMs
+     - bank v9
    * - Top power
      - 63.7 mW
      - whole sign-off run on top run 30

@@ -12,19 +12,26 @@ interface and eight copies of the hardened bank partition `l1_bank`, which holds
 
 ![Routed top level after its ECO, run 37](runs/highworth_l1_eco.png)
 
-**Status: the bank is signed off, the top is not.** The RTL was frozen at
+**Status: neither level is signed off on the present RTL yet.** The RTL was frozen at
 commit 7f222e6 and mended at commit 53352a6: in the tag ECC correction
 cycle a fill or store that replayed for want of queue space wrote its tag
 word ahead of its data, and later hits returned the old line's data. The
-bench's `ecc_replay` run fails on the RTL before the mend. Both levels were
+bench's replay sequence (`+test=ecc_replay`, also at the head of the `ecc` run) fails on the RTL before the mend. Both levels were
 laid out again on the mended RTL from their committed settings, not patched
-by an ECO. The bank (run v9, placement density 0.58) routes clean and gives
-BANK_VERDICT (`runs/l1_bank_first_pass.rst`, Bank v9). The top built on it
+by an ECO. The bank (run v9, placement density 0.58) routes clean and
+passes every sign-off group of its recorded whole run that reported by this
+landing, with mutants still running; its previous whole run failed only on
+the bench's thirteenth run, since folded into the `ecc` run
+(`runs/l1_bank_first_pass.rst`, Bank v9). The bank was signed off on bank v5,
+before the mend, and is signed off again only when that run ends in SIGNOFF
+PASS. The top built on it
 (run 37) routes clean but misses setup by 108.0 ps at SS after its ECO, on
 paths from the response buffers to the east groups, and misses the hold
 buffer and SLVT shares (`runs/highworth_l1_route.rst`, Run 37). Run 36, the
 last top that met setup and hold (sign-off +1.6 ps at SS, +2.7 ps at FF),
-was built on the RTL before the mend. TOP_IR The top's whole sign-off run is
+was built on the RTL before the mend. Sign-off's power check on run 37 counts
+each bank at its own run's 87.83 mW; the static drop solve on that power had
+not ended at this landing. The top's whole sign-off run is
 a serial chain of some 5.5 hours on this machine (`runs/signoff_time.rst`),
 so `make signoff` does not fit in six hours, and no whole top run was made
 on run 37.
@@ -52,7 +59,7 @@ listed in `signoff/pending`; runs are in `runs/`.
 | Top hold slack | at least 0 | run 37: +0.7 ps after the ECO with its margins, +6.6 ps at FF at finish; run 36: sign-off +2.7 ps FF, +10.1 ps TT, +21.7 ps SS in both modes | top run 37; whole sign-off run on top run 36 |
 | Top routing | no violations | 0 router violations, 0 wiring faults | top runs 36 and 37 |
 | Top slew | at most 320 ps | sign-off 206 pins over at SS, 62 at TT, 48 at FF, worst u_bank6/rsp_data[164] 390.8 ps: bank outputs by the bank's timing view, and the buffers behind them (missed, review row R5-4); 203, 63 and 49 on run 31; 202, 62 and 48 on run 36, worst u_bank3/rsp_data[164] 394.0 ps; trial bank v7: worst output transition of its slow view 104.9 ps (v5 318.3), 4 pins at their limits after the top's route (trial not closed) | whole sign-off runs on top runs 30 and 36; top run 31; trial bank v7 and top trial 2 |
-| Top static IR drop, with the eight banks' power | 2.0% | TOP_IR_FIG | TOP_IR_RUN |
+| Top static IR drop, with the eight banks' power | 2.0% | not measured yet: the solve on run 37 had not ended at landing | `signoff run signoff/highworth_l1.toml --only power,ir,levels` on top run 37 |
 | Insertion delay, clock pin to every flop and SRAM | at most 640 ps | 768.5 ps flat (missed); trials on bank v5: 701.9 ps with the banks moved west (T1), 757.4 ps with the trunks on M6 and M7 (T3), neither closed in timing | `make check-clock-highworth_l1` on top run 37, trials T1 and T3 |
 | Skew within a partition, across the block | 60 ps, 120 ps | 118.7 ps in each bank, data macro 2 82.8 ps early; 140.4 ps across (both missed); trial bank v8: 50.1 ps in the bank; trial T3: 114.6 ps across | `make check-clock-LEVEL` on bank v9 and top run 37, trial bank v8 and trial T3 |
 | Hold buffers | under 7% of cell area | bank 5.21%; top 7.30% (missed; 6.54% on run 36) | `make check-cells-LEVEL` on bank v9 and top run 37 |
