@@ -741,3 +741,14 @@ reset before the rest of that run. The other figures of the second run:
    * - Mutants caught, coverage
      - 93.3%, 100% of lines and branches
      - 93.3% (control 90.0%), 100% of lines and branches
+
+The third run, recorded (``-j 6``, 76 minutes beside the top's power and
+drop run), passes whole, and sign-off wrote its figures to
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed
+   PASS  bench        15 of 15 items passed, 3457 s
+   PASS  mutants      2 of 2 items passed, 4560 s
+   SIGNOFF PASS l1_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

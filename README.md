@@ -12,19 +12,16 @@ interface and eight copies of the hardened bank partition `l1_bank`, which holds
 
 ![Routed top level after its ECO, run 37](runs/highworth_l1_eco.png)
 
-**Status: neither level is signed off on the present RTL yet.** The RTL was frozen at
+**Status: the bank is signed off on the present RTL, the top is not.** The RTL was frozen at
 commit 7f222e6 and mended at commit 53352a6: in the tag ECC correction
 cycle a fill or store that replayed for want of queue space wrote its tag
 word ahead of its data, and later hits returned the old line's data. The
 bench's replay sequence (`+test=ecc_replay`, also at the head of the `ecc` run) fails on the RTL before the mend. Both levels were
 laid out again on the mended RTL from their committed settings, not patched
-by an ECO. The bank (run v9, placement density 0.58) routes clean and
-passes every sign-off group of its recorded whole run that reported by this
-landing, with mutants still running; its previous whole run failed only on
-the bench's thirteenth run, since folded into the `ecc` run
-(`runs/l1_bank_first_pass.rst`, Bank v9). The bank was signed off on bank v5,
-before the mend, and is signed off again only when that run ends in SIGNOFF
-PASS. The top built on it
+by an ECO. The bank (run v9, placement density 0.58) routes clean and is signed off
+again: SIGNOFF PASS in a whole, recorded run (28 passed), after a run that
+failed only on the bench's thirteenth run, since folded into the `ecc` run
+(`runs/l1_bank_first_pass.rst`, Bank v9). The top built on it
 (run 37) routes clean but misses setup by 108.0 ps at SS after its ECO, on
 paths from the response buffers to the east groups, and misses the hold
 buffer and SLVT shares (`runs/highworth_l1_route.rst`, Run 37). Run 36, the
