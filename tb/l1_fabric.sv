@@ -25,7 +25,6 @@ module l1_fabric
   // SETTINGS, WRITTEN BY THE TEST
   int ready_percent = 100;
   bit hold_fills = 1'b0;
-  bit hold_sector [logic [41:0]];      // reads of these sectors are answered only once released
   int latency_min = 2;
   int latency_max = 24;
   int error_percent = 0;
@@ -225,7 +224,7 @@ module l1_fabric
       fab_req_ready = random_below(random_state, 100) < ready_percent;
       if (!hold_fills && credits > 0) begin
         foreach (pending[index])
-          if (pending[index].ready_cycle <= cycle && !hold_sector.exists(pending[index].sector))
+          if (pending[index].ready_cycle <= cycle)
             eligible.push_back(index);
         if (eligible.size() > 0) begin
           choice = eligible[random_below(random_state, eligible.size())];

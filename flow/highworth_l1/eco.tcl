@@ -6,20 +6,6 @@
 set ECO_HOLD_TRIM_MARGIN 25.0
 set ECO_REPAIR_ROUNDS 6
 
-# On run 37 the route left long wires in the spine driven by BUFx2, BUFx3 and
-# INVx2 that repair had put in for slew, and the rounds on extracted wires
-# stalled at -150.6 ps without sizing them. Three passes size up each buffer
-# or inverter whose stage takes over 40 ps, then 30 ps, on paths within 20 ps
-# of failing; the rounds then mend the hold that the stronger drivers took.
-set ECO_WEAK_DRIVERS {
-  {20 40 {{BUFx2_* BUFx3_* BUFx4_* BUFx4f_*} BUFx6f_ASAP7_75t_SL}
-         {{INVx1_* INVx2_* INVx3_*} INVx6_ASAP7_75t_SL}}
-  {20 30 {{BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx6f_*} BUFx12f_ASAP7_75t_SL}
-         {{INVx1_* INVx2_* INVx3_* INVx4_* INVx5_* INVx6_*} INVx11_ASAP7_75t_SL}}
-  {20 30 {{BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_* BUFx6f_* BUFx8_* BUFx10_*} BUFx12f_ASAP7_75t_SL}
-         {{INVx1_* INVx2_* INVx3_* INVx4_* INVx5_* INVx6_* INVx8_*} INVx11_ASAP7_75t_SL}}
-}
-
 # The reset synchronisers' test bypass muxes, which synthesis maps with the
 # reset pin in a consensus term; the ECO rebuilds them as AO22 so that
 # test_mode = 0 blocks the reset pin (reset_bypass.tcl). Synthesis merges each

@@ -37,7 +37,7 @@ set PLACE_GUIDE_TCL flow/l1_bank/place_guide.tcl
 set CHANNEL_DENSITY 50                ;# percent, in the upper pin channels
 set SCAN_STITCH_TCL flow/l1_bank/scan_stitch.tcl
 set SCAN_COLUMN_WIDTH 8.0           ;# columns in which the chains are ordered
-set PLACE_DENSITY 0.58
+set PLACE_DENSITY 0.62
 set GPL_TIMING_DRIVEN 1
 set GPL_ROUTABILITY_DRIVEN 1
 set SETUP_SLACK_MARGIN 0
@@ -65,10 +65,6 @@ set HOLD_BUFFER_PERCENT 30
 set GLOBAL_ROUTE_ITERATIONS 150    ;# without the early end, which left short edges
 set DETAILED_ROUTE_SECONDS 1200
 set ROUTED_REPAIR_ROUNDS 2
-# Repairs at global route add some 2,300 buffers, and patching only their nets
-# left 25 markers at the west end of the lower row gap that the router did
-# not clear. Every net is routed again around the new cells.
-set GLOBAL_ROUTE_AFTER_REPAIR 1
 set PORT_BUFFER_CELL BUFx2_ASAP7_75t_$PRIMARY_VT
 
 # FINISH

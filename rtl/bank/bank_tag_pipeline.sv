@@ -503,20 +503,8 @@ module bank_tag_pipeline
 
   // The word of each way follows from the stage 1 operation alone; the
   // compare and the ECC check reach only the write enables. In the second
-  // cycle of an ECC error every way with an error is written back, so the
-  // operation's word goes only to the way that the operation writes and only
-  // when the operation completes there; every other way, and the same way of
-  // an operation that replays, gets its corrected word. The target then comes
-  // from the corrected words, which are flip-flops, and from the queue counts.
-  logic [WAYS-1:0] corrected_target;
-
-  always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      corrected_target[way] = t1_store ? (fabric_space && fixed_hit[way])
-                                       : (install_candidate && response_space && !(|fixed_hit) && fixed_fill_target[way]);
-    end
-  end
-
+  // cycle of an ECC error the target comes from the corrected words, which
+  // are flip-flops.
   for (genvar way = 0; way < WAYS; way++) begin : g_update
     bank_tag_update u_update (
       .base_word(base_word[way]),
@@ -524,7 +512,7 @@ module bank_tag_pipeline
       .fill(t1_fill),
       .acquire_scan(t1_scan && !t1_init),
       .clear(t1_scan && t1_init),
-      .target(!t1_corrected || corrected_target[way]),
+      .target(!t1_corrected || (t1_store ? fixed_hit[way] : fixed_fill_target[way])),
       .line_present(present[way]),
       .sector(t1_sector),
       .scope(t1_scope),
