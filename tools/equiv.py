@@ -334,7 +334,7 @@ def main():
     # The top is checked with the banks as black boxes, whose pins are compared.
     libraries = [os.path.realpath(path) for path in settings["SLOW_LIB_FILES"].split()]
     boxes = []
-    if level == "l1_bank":
+    if design["top"] == "l1_bank":
         libraries += [os.path.realpath(ROOT / path) for path in settings.get("ADDITIONAL_LIBS", "").split()]
     else:
         boxes = [macro for macro in design.get("macros", []) if macro == "l1_bank"]
