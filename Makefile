@@ -43,7 +43,8 @@ model-test:
 SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 SIGNOFF_CORES ?= 4
 
-bench: $(addprefix bench-,$(LEVELS))
+# The bench runs on the RTL that the layout carries, the ECO's copy.
+bench: bench-l1_bank_eco bench-highworth_l1_eco
 
 bench-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out build/signoff/$*-function
@@ -68,26 +69,98 @@ check-floorplan-bad:
 BANK_CORES ?= 4
 TOP_CORES ?= 8
 
+# ECO
+# The frozen RTL and bench stay in rtl/ and tb/, so that the flow rebuilds
+# the frozen databases. The change is a patch that make applies to a copy in
+# build/eco; the probe patch adds kept wires to a second copy, which only the
+# ECO stage reads. Each ECO level starts from its frozen level's database.
+ECO_PATCH := eco/tag_completion.patch
+ECO_PROBE_PATCH := eco/tag_completion_probe.patch
+
+.PHONY: eco-sources
+
+# The copies are written beside the old ones and replace them only where they
+# differ, since the bench and the flow read them side by side in CI.
+eco-sources:
+	rm -rf build/eco.next build/eco_probe.next
+	mkdir -p build/eco.next build/eco_probe.next
+	cp -r rtl tb build/eco.next/
+	cd build/eco.next && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$(ECO_PATCH)
+	cp -r build/eco.next/rtl build/eco_probe.next/
+	cd build/eco_probe.next && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$(ECO_PROBE_PATCH)
+	@for copy in eco eco_probe; do \
+	  if diff -rq build/$$copy.next build/$$copy > /dev/null 2>&1; then rm -rf build/$$copy.next; \
+	  else rm -rf build/$$copy && mv build/$$copy.next build/$$copy; fi; \
+	done
+
+flow-l1_bank_eco: eco-sources
+	$(FLOW) l1_bank_eco_probe --to synth --no-picture
+	$(FLOW) l1_bank_eco
+
+flow-highworth_l1_eco: eco-sources
+	$(FLOW) highworth_l1_eco
+
+bench-%_eco: eco-sources
+	signoff run signoff/$*_eco.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out build/signoff/$*_eco-function
+
+# OWN CHECKS OF THE ECO LEVELS
+# The project's own checks take the ECO builds in place of the frozen ones,
+# eco-check-CHECK-LEVEL for one level and eco-checks for all.
+ECO_CHECKS := build/checks/eco
+ECO_NETLIST_l1_bank := build/l1_bank_eco/6_final.v
+ECO_NETLIST_highworth_l1 := build/highworth_l1_eco/6_final.v
+ECO_FILES_l1_bank := --netlist build/l1_bank_eco/6_final.v --spef build/l1_bank_eco/6_final.spef
+ECO_FILES_highworth_l1 := --netlist build/highworth_l1_eco/6_final.v --spef build/highworth_l1_eco/6_final.spef \
+  --block-netlist build/l1_bank_eco/6_final.v --block-spef build/l1_bank_eco/6_final.spef
+ECO_BANK_NETLIST_highworth_l1 := --bank-netlist build/l1_bank_eco/6_final.v
+ECO_OWN_CHECKS := $(foreach check,flat clock cells scan reset-x,$(addprefix eco-check-$(check)-,$(LEVELS))) \
+  eco-check-ir-highworth_l1
+
+.PHONY: eco-checks
+
+eco-checks: $(ECO_OWN_CHECKS)
+
+eco-check-flat-%: FORCE
+	python3 checks/flat_timing.py $* $(ECO_FILES_$*) --out $(ECO_CHECKS)
+
+eco-check-clock-%: FORCE
+	python3 checks/clock_budget.py $* $(ECO_FILES_$*) --out $(ECO_CHECKS)
+
+eco-check-cells-%: FORCE
+	python3 checks/cell_mix.py $* --odb build/$*_eco/6_final.odb --out $(ECO_CHECKS)
+
+eco-check-ir-%: FORCE
+	python3 checks/ir_banks.py $* --def build/$*_eco/6_final.def --out $(ECO_CHECKS)
+
+eco-check-scan-%: FORCE
+	python3 checks/scan_shift.py $* --netlist $(ECO_NETLIST_$*) $(ECO_BANK_NETLIST_$*) --work $(ECO_CHECKS)/scan/$*
+
+eco-check-reset-x-%: FORCE
+	python3 checks/reset_x.py $* --netlist $(ECO_NETLIST_$*) $(ECO_BANK_NETLIST_$*) --work $(ECO_CHECKS)/reset_x/$*
+
 # FULL RUN
-# Each level is built to GDS and judged whole, the bank first, since the
-# top's sign-off reads the bank's run. The bank's sign-off runs beside the
-# top's flow, which takes no more than 10 GB. The top's run then has the
-# machine to itself: it holds some 30 GB of its own and lets one large timing
-# session run at a time beside it, so more cores shorten only its light jobs.
-# The project's own checks follow.
-OWN_CHECKS := check-floorplan check-sta check-ir-highworth_l1 scan reset-x
+# The frozen levels are built first, since each ECO starts from its frozen
+# database, and then the ECO levels, which are the ones signed off: the
+# bank's ECO first, since the top's sign-off reads the bank's run. The bank's
+# sign-off runs beside the top's flows, which take no more than 10 GB. The
+# top's run then has the machine to itself: it holds some 30 GB of its own and
+# lets one large timing session run at a time beside it, so more cores shorten
+# only its light jobs. The project's own checks follow.
+OWN_CHECKS := check-floorplan eco-checks
 BANK_SIGNOFF_CORES ?= 6
 TOP_SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?= --record
 
 signoff:
 	$(MAKE) --no-print-directory flow-l1_bank NUM_CORES=$(BANK_CORES)
-	@$(MAKE) --no-print-directory signoff-run-l1_bank SIGNOFF_CORES=$(BANK_SIGNOFF_CORES) & bank_job=$$!; \
-	$(MAKE) --no-print-directory flow-highworth_l1 NUM_CORES=$(TOP_CORES); top_status=$$?; \
+	$(MAKE) --no-print-directory flow-l1_bank_eco NUM_CORES=$(BANK_CORES)
+	@$(MAKE) --no-print-directory signoff-run-l1_bank_eco SIGNOFF_CORES=$(BANK_SIGNOFF_CORES) & bank_job=$$!; \
+	$(MAKE) --no-print-directory flow-highworth_l1 NUM_CORES=$(TOP_CORES) && \
+	$(MAKE) --no-print-directory flow-highworth_l1_eco NUM_CORES=$(TOP_CORES); top_status=$$?; \
 	wait $$bank_job; bank_status=$$?; \
-	echo "signoff: bank sign-off exit $$bank_status, top flow exit $$top_status"; \
+	echo "signoff: bank sign-off exit $$bank_status, top flows exit $$top_status"; \
 	[ $$bank_status -eq 0 ] && [ $$top_status -eq 0 ]
-	$(MAKE) --no-print-directory signoff-run-highworth_l1 SIGNOFF_CORES=$(TOP_SIGNOFF_CORES)
+	$(MAKE) --no-print-directory signoff-run-highworth_l1_eco SIGNOFF_CORES=$(TOP_SIGNOFF_CORES)
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
 signoff-%: flow-%
@@ -117,10 +190,12 @@ test-function:
 
 test-layout:
 	$(MAKE) --no-print-directory flow-l1_bank NUM_CORES=$(BANK_CORES)
-	$(MAKE) --no-print-directory check-flat-l1_bank check-clock-l1_bank check-cells-l1_bank scan-l1_bank reset-x-l1_bank
+	$(MAKE) --no-print-directory flow-l1_bank_eco NUM_CORES=$(BANK_CORES)
+	$(MAKE) --no-print-directory $(foreach check,flat clock cells scan reset-x,eco-check-$(check)-l1_bank)
 	$(MAKE) --no-print-directory scan-bad reset-x-bad
 	$(MAKE) --no-print-directory eco-highworth_l1 NUM_CORES=$(TOP_CORES)
+	$(FLOW) highworth_l1_eco --to eco_netlist --no-picture
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early-l1_bank early-highworth_l1
-	$(MAKE) --no-print-directory equiv-l1_bank
+	$(MAKE) --no-print-directory equiv-l1_bank_eco
 	$(MAKE) --no-print-directory equiv-highworth_l1 EQUIV_ARGS="--netlist build/highworth_l1/5_1_eco.odb"

@@ -24,40 +24,49 @@ STAGES = [
      "settings": ["DESIGN_NAME", "VERILOG_FILES", "SDC_FILE", "SLOW_LIB_FILES", "ADDITIONAL_LIBS",
                   "DONT_USE_CELLS", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "TIE_CELLS"],
      "previous": None, "outputs": ["1_synth.v"]},
-    {"name": "floorplan", "tool": "PNR", "script": "flow/scripts/floorplan.tcl",
+    {"name": "floorplan", "tool": "PNR", "not_with": ["ECO_START"], "script": "flow/scripts/floorplan.tcl",
      "inputs": ["SDC_FILE", "ADDITIONAL_LEFS", "ADDITIONAL_LIBS", "FLOORPLAN_TCL", "PIN_TCL", "PDN_TCL", "SCAN_SWAP_TCL"],
      "files": ["flow/scripts/load.tcl", "flow/scripts/checks.tcl"],
      "previous": "1_synth.v", "outputs": ["2_floorplan.odb", "2_floorplan.def"]},
-    {"name": "place", "tool": "PNR", "script": "flow/scripts/place.tcl",
+    {"name": "place", "tool": "PNR", "not_with": ["ECO_START"], "script": "flow/scripts/place.tcl",
      "inputs": ["SDC_FILE", "PLACE_GUIDE_TCL", "SCAN_STITCH_TCL", "PLACE_TCL", "PORT_REGISTER_TCL",
                 "RESET_REPEATER_TCL"],
      "files": ["flow/scripts/load.tcl", "flow/scripts/checks.tcl"],
      "previous": "2_floorplan.odb", "outputs": ["3_place.odb", "3_place.def"]},
-    {"name": "cts", "tool": "PNR", "script": "flow/scripts/cts.tcl",
+    {"name": "cts", "tool": "PNR", "not_with": ["ECO_START"], "script": "flow/scripts/cts.tcl",
      "inputs": ["SDC_FILE", "CLOCK_TREE_TCL", "SCAN_REORDER_TCL"], "files": ["flow/scripts/load.tcl", "flow/scripts/checks.tcl", "flow/scripts/corners.tcl",
                "tools/pnr.tcl"],
      "previous": "3_place.odb", "outputs": ["4_cts.odb", "4_cts.def"]},
-    {"name": "route", "tool": "PNR", "script": "flow/scripts/route.tcl",
+    {"name": "route", "tool": "PNR", "not_with": ["ECO_START"], "script": "flow/scripts/route.tcl",
      "inputs": ["SDC_FILE", "FASTROUTE_TCL", "ROUTE_TOOL_TCL"], "files": ["flow/scripts/load.tcl", "flow/scripts/checks.tcl", "flow/scripts/corners.tcl",
                "tools/pnr.tcl"],
      "previous": "4_cts.odb", "outputs": ["5_route.odb", "5_route.def"]},
-    {"name": "eco", "tool": "PNR", "script": "flow/scripts/eco.tcl",
+    {"name": "eco", "tool": "PNR", "script": "flow/scripts/eco.tcl", "not_with": ["ECO_START"],
      "inputs": ["SDC_FILE", "FASTROUTE_TCL", "ROUTE_TOOL_TCL"],
      "files": ["flow/scripts/load.tcl", "flow/scripts/checks.tcl", "flow/scripts/corners.tcl",
                "flow/scripts/hold_trim.tcl", "flow/scripts/reset_bypass.tcl", "flow/scripts/late_buffers.tcl",
                "tools/pnr.tcl"],
      "previous": "5_route.odb", "outputs": ["5_1_eco.odb", "5_1_eco.def"], "level_file": "eco.tcl"},
+    # A functional ECO on another build's routed database (ECO_START) takes
+    # the netlist that synthesis made of the changed RTL.
+    {"name": "eco_netlist", "tool": "PNR", "script": "flow/scripts/eco_netlist.tcl",
+     "inputs": ["SDC_FILE", "FASTROUTE_TCL", "ECO_START", "ECO_PROBE_NETLIST"],
+     "files": ["flow/scripts/load.tcl", "flow/scripts/checks.tcl", "flow/scripts/corners.tcl",
+               "flow/scripts/rectify.py", "tools/pnr.tcl"],
+     "previous": "1_synth.v", "start_setting": "ECO_START", "only_with": "ECO_START",
+     "outputs": ["5_1_eco.odb", "5_1_eco.def"]},
     # Finish reads the ECO's database where the level has that stage.
     {"name": "finish", "tool": "PNR", "script": "flow/scripts/finish.tcl",
      "inputs": ["SDC_FILE"], "files": ["flow/scripts/load.tcl", "flow/scripts/checks.tcl", "flow/scripts/corners.tcl",
                "tools/pnr.tcl"],
      "previous": "5_route.odb", "previous_with": {"eco.tcl": "5_1_eco.odb"},
+     "previous_with_setting": {"ECO_START": "5_1_eco.odb"},
      "outputs": ["6_final.odb", "6_final.def", "6_final.v", "6_final.spef"]},
     {"name": "gds", "tool": "STREAM", "script": "flow/scripts/gds.py",
      "inputs": ["GDS_LEF_FILES", "GDS_CELL_FILES"], "files": [], "previous": "6_final.def", "outputs": ["6_final.gds"]},
     {"name": "views", "tool": "PNR", "script": "flow/scripts/views.tcl",
      "inputs": ["VIEW_SDC_FILE", "SDC_FILE"], "files": ["flow/scripts/load.tcl", "flow/scripts/checks.tcl"],
-     "previous": "6_final.odb", "outputs": ["{level}.lef", "{level}_slow.lib", "{level}_typical.lib", "{level}_fast.lib"],
+     "previous": "6_final.odb", "outputs": ["{design}.lef", "{design}_slow.lib", "{design}_typical.lib", "{design}_fast.lib"],
      "sessions": ["SLOW", "TYPICAL", "FAST"], "only_with": "VIEW_SDC_FILE"},
 ]
 STAGE_NAMES = [stage["name"] for stage in STAGES]
@@ -150,15 +159,20 @@ def enabled(stage, level, settings):
     """A stage can depend on a setting, or on a file of its own in the level's folder."""
     if stage.get("only_with") and not settings.get(stage["only_with"]):
         return False
+    if any(settings.get(name) for name in stage.get("not_with", [])):
+        return False
     if stage.get("level_file") and not level_file(level, stage["level_file"]).is_file():
         return False
     return True
 
 
-def previous_of(stage, level):
+def previous_of(stage, level, settings):
     """The file of the stage before, which an optional stage of the level can change."""
     for name, previous in stage.get("previous_with", {}).items():
         if level_file(level, name).is_file():
+            return previous
+    for name, previous in stage.get("previous_with_setting", {}).items():
+        if settings.get(name):
             return previous
     return stage["previous"]
 
@@ -172,8 +186,8 @@ def input_digest(level, stage, settings, build, command, script):
     for name in stage["inputs"]:
         if settings.get(name):
             files.extend(expand(settings[name]))
-    if previous_of(stage, level):
-        files.append(str(build / previous_of(stage, level)))
+    if previous_of(stage, level, settings):
+        files.append(str(build / previous_of(stage, level, settings)))
     for path in files:
         if not os.path.isfile(path):
             fail(f"stage {stage['name']} lacks its input {path}")
@@ -184,11 +198,12 @@ def input_digest(level, stage, settings, build, command, script):
     return hasher.hexdigest()
 
 
-def outputs_of(stage, level):
-    return [name.format(level=level) for name in stage["outputs"]]
+def outputs_of(stage, level, settings=None):
+    design = (settings or {}).get("DESIGN_NAME", level)
+    return [name.format(level=level, design=design) for name in stage["outputs"]]
 
 
-def up_to_date(stamp_file, digest, build, stage, level):
+def up_to_date(stamp_file, digest, build, stage, level, settings):
     if not stamp_file.is_file():
         return False
     stamp = json.loads(stamp_file.read_text())
@@ -198,7 +213,7 @@ def up_to_date(stamp_file, digest, build, stage, level):
         path = build / name
         if not path.is_file() or digest_file(path) != value:
             return False
-    return set(stamp.get("outputs", {})) == set(outputs_of(stage, level))
+    return set(stamp.get("outputs", {})) == set(outputs_of(stage, level, settings))
 
 
 def pending_rows():
@@ -264,8 +279,8 @@ def run_stage(level, stage, settings, build, force):
         folder.mkdir(parents=True, exist_ok=True)
     digest = input_digest(level, stage, settings, build, command, script)
     stamp_file = stamps / f"{stage['name']}.json"
-    outputs = outputs_of(stage, level)
-    if not force and up_to_date(stamp_file, digest, build, stage, level):
+    outputs = outputs_of(stage, level, settings)
+    if not force and up_to_date(stamp_file, digest, build, stage, level, settings):
         stamp = json.loads(stamp_file.read_text())
         if not stamp.get("failed"):
             print(f"flow: {level} {stage['name']} is up to date")
@@ -291,8 +306,10 @@ def run_stage(level, stage, settings, build, force):
         "LOG_DIR": str(logs),
         "NUM_CORES": os.environ.get("NUM_CORES", "4"),
     })
-    if previous_of(stage, level):
-        environment["STAGE_INPUT"] = str(build / previous_of(stage, level))
+    if previous_of(stage, level, settings):
+        environment["STAGE_INPUT"] = str(build / previous_of(stage, level, settings))
+    if stage.get("start_setting"):
+        environment["STAGE_INPUT"] = str(ROOT / settings[stage["start_setting"]])
     # A stage with sessions runs its script once for each, in a fresh tool.
     logs_written = []
     for session in stage.get("sessions", [""]):

@@ -1,7 +1,9 @@
 # HAND-OFF VIEWS
 # views copies each level's views out of its finished build into
-# build/views/LEVEL/ and runs no stage of the flow.
+# build/views/LEVEL/ and runs no stage of the flow. The hand-off takes each
+# level from its ECO's build (HANDOFF_BUILD).
 VIEWS_DIR := build/views
+HANDOFF_BUILD ?= $(1)_eco
 VIEWS_CORES ?= 2
 # The top's sessions take several GB. VIEWS_QUEUE may name a command that
 # holds each session back behind other large jobs (flock FILE).
@@ -14,7 +16,8 @@ views:
 	$(MAKE) --no-print-directory handoff-highworth_l1
 
 # FINISHED BUILD OF A LEVEL
-handoff_inputs = $(addprefix build/$*/,6_final.odb 6_final.gds 6_final.v 6_final.spef \
+handoff_build = build/$(call HANDOFF_BUILD,$*)
+handoff_inputs = $(addprefix $(handoff_build)/,6_final.odb 6_final.gds 6_final.v 6_final.spef \
   $*.lef $*_slow.lib $*_typical.lib $*_fast.lib)
 
 # SDC OF A MODE
@@ -22,7 +25,7 @@ handoff_inputs = $(addprefix build/$*/,6_final.odb 6_final.gds 6_final.v 6_final
 # first mode's case analysis and exceptions.
 define handoff_sdc
 $(VIEWS_QUEUE) env FLOW_ROOT=$(CURDIR) FLOW_SETTINGS=$(CURDIR)/flow/$1/settings.tcl STAGE=handoff \
-  STAGE_INPUT=build/$1/6_final.odb RESULTS_DIR=build/$1 NUM_CORES=$(VIEWS_CORES) \
+  STAGE_INPUT=$(handoff_build)/6_final.odb RESULTS_DIR=$(handoff_build) NUM_CORES=$(VIEWS_CORES) \
   SIGNOFF_MODE=$2 HANDOFF_SDC=$(VIEWS_DIR)/$1/$1_$2.sdc \
   $(PNR) flow/scripts/handoff_sdc.tcl > $(VIEWS_DIR)/logs/$1_$2.log 2>&1
 @tail -n 1 $(VIEWS_DIR)/logs/$1_$2.log
@@ -32,19 +35,19 @@ endef
 # SPEF is a copy of the one extraction.
 handoff-%: FORCE
 	@for file in $(handoff_inputs); do \
-	  [ -f $$file ] || { echo "views: $$file is missing; $* needs a finished flow (make flow-$*)" >&2; exit 1; }; \
+	  [ -f $$file ] || { echo "views: $$file is missing; $* needs a finished flow (make flow-$(call HANDOFF_BUILD,$*))" >&2; exit 1; }; \
 	done
 	rm -rf $(VIEWS_DIR)/$*
 	mkdir -p $(VIEWS_DIR)/$* $(VIEWS_DIR)/logs
-	cp -v build/$*/6_final.gds $(VIEWS_DIR)/$*/$*.gds
-	cp -v build/$*/$*.lef $(VIEWS_DIR)/$*/$*.lef
-	cp -v build/$*/$*_slow.lib $(VIEWS_DIR)/$*/$*_SS.lib
-	cp -v build/$*/$*_typical.lib $(VIEWS_DIR)/$*/$*_TT.lib
-	cp -v build/$*/$*_fast.lib $(VIEWS_DIR)/$*/$*_FF.lib
-	cp -v build/$*/6_final.v $(VIEWS_DIR)/$*/$*.v
-	cp -v build/$*/6_final.spef $(VIEWS_DIR)/$*/$*_SS.spef
-	cp -v build/$*/6_final.spef $(VIEWS_DIR)/$*/$*_TT.spef
-	cp -v build/$*/6_final.spef $(VIEWS_DIR)/$*/$*_FF.spef
+	cp -v $(handoff_build)/6_final.gds $(VIEWS_DIR)/$*/$*.gds
+	cp -v $(handoff_build)/$*.lef $(VIEWS_DIR)/$*/$*.lef
+	cp -v $(handoff_build)/$*_slow.lib $(VIEWS_DIR)/$*/$*_SS.lib
+	cp -v $(handoff_build)/$*_typical.lib $(VIEWS_DIR)/$*/$*_TT.lib
+	cp -v $(handoff_build)/$*_fast.lib $(VIEWS_DIR)/$*/$*_FF.lib
+	cp -v $(handoff_build)/6_final.v $(VIEWS_DIR)/$*/$*.v
+	cp -v $(handoff_build)/6_final.spef $(VIEWS_DIR)/$*/$*_SS.spef
+	cp -v $(handoff_build)/6_final.spef $(VIEWS_DIR)/$*/$*_TT.spef
+	cp -v $(handoff_build)/6_final.spef $(VIEWS_DIR)/$*/$*_FF.spef
 	$(call handoff_sdc,$*,func)
 	$(call handoff_sdc,$*,shift)
 
