@@ -24,6 +24,8 @@ def arguments():
                         help="power of one bank (default: its sign-off record in runs/signoff.csv)")
     parser.add_argument("--top-mw", type=float,
                         help="power of the top's own cells (default: its sign-off record)")
+    parser.add_argument("--bank-record", default=BANK_MASTER,
+                        help="name of the bank's sign-off record for its power (default l1_bank)")
     parser.add_argument("--piece", type=float, default=2.0, help="length of a bank strap piece, um")
     parser.add_argument("--out", help="folder for the report and logs (default build/checks)")
     parser.add_argument("--timeout", type=int, default=3600)
@@ -45,6 +47,13 @@ def level_config(level):
     limits = ROOT / "signoff" / f"{level}.limits.toml"
     require([path, limits])
     config = tomllib.loads(path.read_text())
+    # The power sources may stand in a file that the configuration includes.
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        require([ROOT / name])
+        config.setdefault("power", tomllib.loads((ROOT / name).read_text()).get("power"))
+        if config["power"] is None:
+            del config["power"]
     try:
         sources = config["power"]["sources"]
         limit = tomllib.loads(limits.read_text())["limits"]["ir_drop_pct"]
@@ -146,7 +155,7 @@ def main():
         libraries = settings(options.level, ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "SET_RC_TCL", "PDN_TCL"])
         lefs = " ".join(libraries.get(name, "") for name in ("TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS")).split()
         require([layout] + [ROOT / lef for lef in lefs])
-        bank_mw = options.bank_mw if options.bank_mw is not None else recorded_power(BANK_MASTER)
+        bank_mw = options.bank_mw if options.bank_mw is not None else recorded_power(options.bank_record)
         top_mw = options.top_mw if options.top_mw is not None else recorded_power(options.level)
         rc_files = [libraries.get("SET_RC_TCL", ""), libraries.get("PDN_TCL", "")]
         require([ROOT / path for path in rc_files if path] + [libraries["TECH_LEF"]])
