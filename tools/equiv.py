@@ -167,6 +167,9 @@ def reconnect_bank_scan_inputs(text):
 BUFFER = re.compile(r"(BUFx\w+|HB\w+)_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"(CK)?INV\w+_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"ICGx\w+_ASAP7_75t_\w+$")
+# Logic gates, by kind; those of SYMMETRIC take their inputs in any order
+LOGIC_GATE = re.compile(r"((?:A|O|N|X)[A-Z0-9]*?)x(?:p?\d+)\w*_ASAP7_75t_\w+$")
+SYMMETRIC = re.compile(r"(AND|OR|NAND|NOR|XOR|XNOR)\d$")
 COPY = re.compile(r"^(.*)_copy\d+$")
 
 
@@ -183,20 +186,32 @@ def merge_gate_copies(text, level):
     """
     cells = list(instances(text))
     driver = {}
+    gate_of = {}
     for cell, name, pins, span in cells:
-        if "A" in pins and "Y" in pins:
-            if BUFFER.match(cell):
-                driver[pins["Y"]] = (pins["A"], 0)
-            elif INVERTER.match(cell):
-                driver[pins["Y"]] = (pins["A"], 1)
+        if "A" in pins and "Y" in pins and BUFFER.match(cell):
+            driver[pins["Y"]] = (pins["A"], 0)
+        elif "A" in pins and "Y" in pins and INVERTER.match(cell):
+            driver[pins["Y"]] = (pins["A"], 1)
+        elif "Y" in pins and LOGIC_GATE.match(cell):
+            gate_of[pins["Y"]] = (LOGIC_GATE.match(cell).group(1), {pin: net for pin, net in pins.items() if pin != "Y"})
 
-    def source(net):
+    def source(net, depth=0):
         seen = set()
         parity = 0
         while net in driver and net not in seen:
             seen.add(net)
             net, inverted = driver[net]
             parity ^= inverted
+        # Repairs copy the gates ahead of a clock-gate copy's enable. A copy
+        # of a gate counts as the same net where it is of the same kind and
+        # its inputs reach the same nets, pin by pin.
+        if net in gate_of and depth < 3:
+            kind, inputs = gate_of[net]
+            if SYMMETRIC.match(kind):
+                reached = sorted((source(input_net, depth + 1) for input_net in inputs.values()), key=repr)
+            else:
+                reached = [(pin, source(inputs[pin], depth + 1)) for pin in sorted(inputs)]
+            return ((kind, tuple(reached)), parity)
         return (net, parity)
 
     gates = {name.strip(): (pins, span) for cell, name, pins, span in cells if CLOCK_GATE.match(cell)}
