@@ -130,7 +130,7 @@ eco-check-cells-%: FORCE
 	python3 checks/cell_mix.py $* --odb build/$*_eco/6_final.odb --out $(ECO_CHECKS)
 
 eco-check-ir-%: FORCE
-	python3 checks/ir_banks.py $* --def build/$*_eco/6_final.def --out $(ECO_CHECKS)
+	python3 checks/ir_banks.py $* --def build/$*_eco/6_final.def --bank-record l1_bank_eco --out $(ECO_CHECKS)
 
 eco-check-scan-%: FORCE
 	python3 checks/scan_shift.py $* --netlist $(ECO_NETLIST_$*) $(ECO_BANK_NETLIST_$*) --work $(ECO_CHECKS)/scan/$*
@@ -198,4 +198,4 @@ test-layout:
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early-l1_bank early-highworth_l1
 	$(MAKE) --no-print-directory equiv-l1_bank_eco
-	$(MAKE) --no-print-directory equiv-highworth_l1 EQUIV_ARGS="--netlist build/highworth_l1/5_1_eco.odb"
+	$(MAKE) --no-print-directory equiv-highworth_l1 EQUIV_ARGS="--netlist build/highworth_l1/3_place.odb"
