@@ -87,3 +87,12 @@ eco_38,highworth_l1,eco,-16.5,-385.5,2.4,,0,,"committed flow on run 37's route w
 finish_38,highworth_l1,finish,-16.5,,6.8,,0,268511,"hold buffers 6.64%, SLVT 26.77%; latest clock pin 759.4 ps, skew 118.7 ps in each bank and 131.7 ps across"
 eco_39,highworth_l1,eco,-16.5,-385.5,2.4,,0,,"run 38 with a buffer at each output port that a gate drives: rsp0_valid and rsp1_valid"
 finish_39,highworth_l1,finish,-16.5,,6.8,,0,,"committed flow; sign-off not run on it"
+v5_rebuilt,l1_bank,finish,23.3,0.0,10.1,,0,19207,"bank v5 rebuilt by the committed flow on the frozen RTL (commit 9f52945); repeats v5: 38803 cells, SLVT 11.2%, hold buffers 5.67%"
+run36_rebuilt,highworth_l1,finish,0.3,,2.8,,0,267992,"top run 36 rebuilt by the committed flow on bank v5: tree -0.7 ps, route -93.5 ps, ECO +0.3 ps and hold -4.5 ps with its margins; 170553 cells, SLVT 21.7%, hold buffers 6.54%"
+eco_cone,l1_bank_eco,eco,-683.7,-102177.4,10.1,,9762,,"ECO trial: the new netlist's cone copied at each of 183 changed pins (816 cells added, 730 removed); the router gave up with 9762 markers in the control column"
+eco_gated,l1_bank_eco,eco,-91.6,,10.1,,0,,"ECO trial: the completion gate ANDed into the target's terms (28 cells); routed clean, but the gate waits for install_candidate and hit_any, and the tag write data had 33 to 38 ps; not equivalent at one pin"
+eco_tree,l1_bank_eco,route,16.7,,10.4,,0,,"ECO trial on bank v5's tree database, then the route stage: bank setup +16.7 ps, but its outputs moved and the top read -103.5 ps on run 36; not kept"
+eco_choice_layout,l1_bank_eco,eco,2.5,,10.1,,0,,"ECO trial: 2:1 choices at the injection XORs' word inputs with values from the layout's own nets (267 cells); not equivalent at one pin"
+eco_v5,l1_bank_eco,eco,1.9,,10.1,,0,19245,"kept: choices at 188 write-data pins with values from the probe's kept wires only (329 cells, 13 repair buffers); 0 wiring faults; final netlist proved equal to the patched RTL in 20 s"
+finish_eco_v5,l1_bank_eco,finish,1.9,,10.1,,0,,"39145 cells, SLVT 11.4%, hold buffers 5.65%; flat setup +1.9 ps SS, hold +10.1 ps FF; skew 94.8 ps; scan 2 of 2, reset-x pass"
+eco_36,highworth_l1_eco,eco,0.3,,2.8,,0,267992,"top run 36 with the banks of eco_v5: no sink of the top changes, so its layout stays; setup and hold as run 36"

@@ -1,0 +1,163 @@
+Tag completion ECO on bank v5 and top run 36
+============================================
+
+The tag pipeline's completion gate (in the correction cycle of a tag ECC
+error, the update's target holds only where the fill or store completes) was
+first laid out anew: bank v9 at placement density 0.58, since at 0.62 the
+mended bank overflowed its routing, and top runs 37 to 39 on it. That layout
+left the design worse than it was before the mend, so the mend is now an ECO
+on the frozen databases that signed off before it: bank v5 and top run 36,
+rebuilt by the committed flow on the frozen RTL. The new layout runs at commit
+3eaa9f7 and is not kept.
+
+.. list-table:: The new layout against the frozen one
+   :header-rows: 1
+
+   * - Figure
+     - Bank v5, top run 36
+     - Bank v9, top run 38 or 39
+   * - Top setup at SS, flow after its ECO
+     - +0.3 ps
+     - -16.5 ps, 78 endpoints
+   * - Top setup at SS, sign-off
+     - +1.6 ps
+     - -22.5 ps, 31 endpoints
+   * - Top SLVT share
+     - 21.66%
+     - 26.77%
+   * - Output ports behind a buffer
+     - all
+     - rsp0_valid and rsp1_valid driven by AND2 (run 38)
+   * - Bank flat setup at SS
+     - +23.3 ps
+     - -0.5 ps at fab_data[170]
+   * - Skew within each bank
+     - 95.1 ps
+     - 118.8 ps
+   * - Top slew, worst pin
+     - 394.0 ps
+     - 435.7 ps
+
+Rebuilt from the committed files on this machine, bank v5 reads setup
++23.3 ps and hold +10.1 ps after routing, and top run 36 reads -0.7 ps after
+the tree, -93.5 ps after routing, +0.3 ps setup and -4.5 ps hold (with the
+ECO's hold margins) after its ECO, and +0.3 ps and +2.8 ps at finish, with
+170,553 cells, 21.7% SLVT and hold buffers at 6.54% of the cell area. These
+are the figures of the original runs.
+
+Method
+------
+
+The change is ``eco/tag_completion.patch`` (RTL and bench), which make
+applies to a copy of the frozen sources in ``build/eco``. Synthesis of the
+copy gives the netlist that the ECO must compute. The ECO stage
+(``flow/scripts/eco_netlist.tcl``) writes the frozen routed database's
+netlist, and ``flow/scripts/rectify.py`` compares the two by random
+simulation from shared registers, macro outputs and ports: 188 write-data
+pins of the four tag macros differ, nothing else.
+
+The mend clears the update's target where the completion gate is low, so for
+a store or a fill the tag word written is then the base word, which in the
+correction cycle is the corrected word. A second copy with the probe patch
+(``eco/tag_completion_probe.patch``) keeps that select and the corrected
+words as named wires. At each changed pin the rectifier walks back through
+buffers to the gate that folds in the error injection, and puts a 2:1 choice
+(AO22) on its word input: the corrected word where the select holds, the
+frozen word elsewhere. Each choice is checked on three fresh draws, and the
+whole edit on a fourth. The new cells go beside the gate that they feed, the
+frozen cells stay locked, the new nets are buffered, and only the changed
+nets are routed again.
+
+Attempts
+--------
+
+.. list-table:: ECO attempts on bank v5 (flow at 4 threads)
+   :header-rows: 1
+
+   * - Attempt
+     - Cells added
+     - Setup at SS
+     - Router markers
+     - Equivalence
+   * - Copy of the new netlist's cone at each pin, 730 cells removed
+     - 816
+     - -683.7 ps
+     - 9,762 (router gave up)
+     - not run
+   * - AND of the gate into the target's terms
+     - 28
+     - -91.6 ps after repair
+     - 0
+     - not equivalent at one pin
+   * - The same terms on the tree database, then the route stage
+     - 27
+     - +16.7 ps in the bank
+     - 0
+     - not run; the top read -103.5 ps on the moved bank outputs
+   * - Choices at the pins, values from the layout's own nets
+     - 267
+     - +2.5 ps
+     - 0
+     - not equivalent at one pin
+   * - Choices at the pins, values from the probe's wires only (kept)
+     - 329
+     - +1.9 ps
+     - 0
+     - equivalent, 20 s
+
+The gated terms were too early in the word logic: the gate waits for
+``install_candidate`` and ``hit_any`` (708 and 750 ps at SS), and the tag
+write-data pins had 33 to 38 ps in hand on bank v5. Both inexact attempts
+took a net that matched the wanted value on the random samples alone. The
+kept ECO takes values only from the probe's kept wires, skips buffers as
+choice points (a choice ahead of a buffer missed the injection term, which
+the samples seldom set), and falls back to the new netlist's cone for any
+pin that a fresh draw finds wrong.
+
+Results
+-------
+
+.. list-table:: Kept ECO
+   :header-rows: 1
+
+   * - Figure
+     - Bank v5
+     - Bank v5 with the ECO
+   * - Cells (area)
+     - 38,803 (6,879.9 um2)
+     - 39,145 (6,917.3 um2), 329 added and 13 repair buffers
+   * - Setup / hold after routing, flow
+     - +23.3 / +10.1 ps
+     - +1.9 / +10.1 ps
+   * - Router markers, wiring faults
+     - 0, 0
+     - 0, 0
+   * - SLVT share, hold buffers
+     - 11.2%, 5.67%
+     - 11.4%, 5.65%
+   * - Equivalence of the final netlist
+     - with the frozen RTL
+     - with the patched RTL, 20 s
+
+The bank's abstract is unchanged, and its timing views differ from v5's at
+some 270 table entries by up to 13 ps at the largest load, on a few fab_line
+and rsp_data outputs that the repairs touched. The top's own layout is run 36
+unchanged: its ECO level finds no sink to change, and with the new banks it
+reads setup +0.3 ps and hold +2.8 ps at finish, as run 36.
+
+Sign-off of the bank's ECO, whole and recorded (``make signoff-run-l1_bank_eco``)::
+
+    PASS  frozen       5 of 5 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF PASS l1_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures: setup +9.0 ps at SS, +92.8 ps at TT and +125.6 ps at FF, hold
++28.3, +18.7 and +9.1 ps; static drop 0.57% (4.01 mV); power 87.59 mW;
+mutants 28 of 30 and 18 of 20; coverage 100% of lines and branches; the
+frozen check counts 342 cells added, none removed, 166 resized, 63 moved and
+1,690 nets routed again.
+
+.. image:: l1_bank_eco.png
+   :alt: Bank v5 with the tag completion ECO after finish, drawn by the flow's picture step and scaled to 1,200 pixels
