@@ -20,8 +20,9 @@ lib = { slow = "build/l1_bank_eco/l1_bank_slow.lib", fast = "build/l1_bank_eco/l
 
 # ECO
 # The top's own layout is the frozen one; its GDS and timing take the banks
-# of the ECO.
+# of the ECO. The start is the frozen ECO stage's database, since the final
+# layout of both levels is the same file; finish adds only fill to it.
 [frozen]
-start = "build/highworth_l1/6_final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the change lies inside the banks, so nothing of the top's own netlist or layout may differ"
+start = "build/highworth_l1/5_1_eco.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the change lies inside the banks, so no cell, pin or tree of the top may move or change; finish adds fill"
