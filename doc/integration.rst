@@ -11,16 +11,13 @@ The ports are specified in *Highworth-L1 interface*, section Ports, and the
 outline is derived in *Highworth-L1 design specification*, section
 Floorplan.
 
-The block is not signed off. The bank on the present RTL is bank v9, and
-the top built on it (top run 38) misses setup by 16.5 ps at SS after its
-ECO, on 78 endpoints at the fabric port inputs and on long wires from the
-response buffers to lane 0. The committed flow builds run 39, which adds
-buffers at the ``rsp0_valid`` and ``rsp1_valid`` outputs and keeps run 38's
-slack; the figures in these notes are run 38's. The last top
-that met setup and hold, run 36 on bank v5 (setup +1.6 ps at SS and hold
-+2.7 ps at FF in its whole sign-off run), was built on RTL with the tag ECC
-fault that the present RTL mends, so it is no hand-off candidate. What is
-still open is listed at the end of these notes.
+The block is not signed off. The layout that is handed on is that of the
+ECO levels: the frozen bank v5 with the tag completion ECO (329 cells at the
+tag macros' write data, proved equal to the patched RTL), and the frozen top
+run 36 with those banks, whose own cells and wires the ECO does not change
+(*Tag completion ECO on bank v5 and top run 36*). The top meets setup and hold
+in its flow (+0.3 ps at SS, +2.8 ps at FF at finish). What is still open is
+listed at the end of these notes.
 
 Ports and budgets
 -----------------
@@ -183,22 +180,22 @@ and 2.0% for the top.
      - Measured
      - Run
    * - Bank static drop (1.0%), worse rail
-     - 0.64% (4.45 mV)
-     - bank v9
+     - 0.57% (4.01 mV)
+     - whole sign-off run of the bank's ECO
    * - Top static drop (2.0%), each bank as one load on its pins
-     - 0.90% on VDD, 0.96% on VSS
-     - ``make check-ir-highworth_l1`` on top run 38
+     - 0.90% on VDD and 0.96% on VSS on top run 38, whose grid is run 36's
+     - ``make eco-check-ir-highworth_l1`` on the top's ECO level
    * - Top static drop, sign-off's solve
      - 10.07% on VDD, 11.41% on VSS, at the banks' pin nodes (its solve
        feeds each bank at the middle of its supply straps); at most 1.13%
        and 1.29% elsewhere
-     - ``--only power,ir,levels`` on top run 37, whose grid run 38 keeps
+     - ``--only power,ir,levels`` on top run 37, whose grid is run 36's
    * - Bank power
-     - 87.8 mW, 81.3 mW of it in the SRAMs
-     - bank v9
+     - 87.6 mW, 81.3 mW of it in the SRAMs
+     - whole sign-off run of the bank's ECO
    * - Top power
-     - 63.7 mW of the top's own cells; 766.1 mW with the eight banks
-       counted at 87.83 mW each
+     - 63.7 mW of the top's own cells (whole sign-off run on top run 30);
+       766.1 mW with the eight banks counted at 87.83 mW each (top run 37)
      - whole sign-off run on top run 30; ``--only power,ir,levels`` on top
        run 37
 
@@ -252,10 +249,10 @@ Hand-off views
 --------------
 
 Each level is handed on as a set of views in ``build/views/LEVEL/``, which
-``make views`` takes from the level's finished build. It starts no stage of
-the flow, so both levels must have run through their views stage
-(``make flow-LEVEL``), and a missing file stops it with the name of that
-file. The two SDC files are written by ``write_sdc`` in a session of the
+``make views`` takes from the finished build of the level's ECO
+(``build/LEVEL_eco``). It starts no stage of the flow, so both ECO levels
+must have run through their views stage (``make flow-LEVEL_eco``), and a
+missing file stops it with the name of that file. The two SDC files are written by ``write_sdc`` in a session of the
 place-and-route tool on ``6_final.odb`` with the slow corner's Liberty and the
 finish stage's extraction. The constraints are read there with the clock tree
 taken as built, so the port budgets count from the mean clock arrival of the
@@ -309,7 +306,7 @@ Reading the top as a macro
 ``make views-read`` reads the top's LEF and SS Liberty into a fresh OpenROAD
 session with the kit's technology and cell LEFs and SS Liberty only, and
 writes ``build/views/highworth_l1/read.log``. The figures below are from the
-views of top run 38 with bank v9, and equal those of runs 36 and 37.
+views of the top's ECO level, and equal those of runs 36 to 38.
 
 .. list-table::
    :header-rows: 1
@@ -348,41 +345,33 @@ Open items
      - Figure
      - Run
    * - Slew at the bank outputs (review row R5-4)
-     - 202 pins over 320 ps at SS, 62 at TT and 48 at FF, worst
-       ``u_bank3/rsp_data[164]`` at 394.0 ps. Some 12 ``rsp_data`` and
-       ``fab_data`` outputs of each bank and the first cell behind each
-       miss, because the bank's view puts its own output wire on the
-       driver. Trial bank v7 cures the view, but the top built on it misses
-       setup by 66.1 ps after its best ECO trial
-     - whole sign-off run on top run 36, trial bank v7
-   * - Groups without a verdict
-     - ``ir``, ``sdc``, ``constrained``, ``exceptions``, ``clocks``,
-       ``routing`` and ``levels`` had not reported when the run was recorded
-     - whole sign-off run on top run 36
+     - 202 pins over 320 ps at SS, 62 at TT and 48 at FF, worst ``u_bank3/rsp_data[164]`` at 394.0 ps. Some 12 ``rsp_data`` and ``fab_data`` outputs of each
+       bank and the first cell behind each miss, because the bank's view
+       puts its own output wire on the driver. Trial bank v7 cures the view,
+       but the top built on it misses setup by 66.1 ps after its best ECO
+       trial
+     - whole sign-off run on top run 36, whose top layout the ECO level keeps, trial bank v7
    * - Flat timing with the banks by instance (R5-5)
-     - setup -56.4 ps at SS on ``fab_req_ready`` and ``fab_fill_data``,
-       hold -35.3 ps at SS and -55.6 ps at FF on ``rsp0_data`` and
-       ``rsp1_data``. The banks' later registers move the reference of the
-       port budgets
-     - ``make check-flat-highworth_l1`` on top run 38
-   * - Setup after the ECO and at finish
-     - -16.5 ps at SS on 78 endpoints: ``fab_req_ready`` against the skid
-       register, long wires from the response buffers to lane 0, and
-       ``fab_fill_data`` behind the input hold margin's buffers. Hold meets
-       (+6.8 ps at FF at finish)
-     - top run 38 with bank v9
-   * - SLVT cells
-     - 26.77% of the cells (at most 25); hold buffers meet at 6.64%
-     - top run 38
+     - setup -42.8 ps at SS on ``fab_req_ready`` and ``fab_fill_data``,
+       hold -31.7 ps at SS and -60.7 ps at FF on ``fab_fill_credit``,
+       ``rsp0_data`` and ``rsp1_data``, each 0.2 ps worse than run 36 with
+       bank v5. The banks' later registers move the reference of the port
+       budgets
+     - ``make eco-check-flat-highworth_l1``; ``make check-flat-highworth_l1``
+       on the rebuilt run 36
+   * - Whole sign-off run of the top's ECO level
+     - not made: it takes some 5.5 hours on this machine
+     - ``signoff run --only`` on the timing, power and level groups of the top's ECO level, running when these notes were written
 
 The clock misses its insertion delay and skew limits, as given under Clock
-(review rows R5-2 and R5-3); top run 38 reads 759.4 ps at the latest pin,
-118.7 ps of skew in each bank and 131.7 ps across. On runs 37 and 38 the
-stages miss setup by 25.3 ps after the clock tree and by 187.7 ps after
-routing, and run 38's ECO ends at -16.5 ps. The project's own equivalence
-step proves the ECO's database and the final netlist of run 38 equal to the
-RTL. Scan capture is not simulated,
-since the checks only shift. Sign-off's drop solve fails the top at the banks'
-pin nodes, which it feeds at the middle of each supply strap, and our own
-check with each bank as one load on its pins reads 0.90% and 0.96%. The block is therefore not signed
-off, and only a SIGNOFF PASS of a whole sign-off run counts.
+(review rows R5-2 and R5-3): 769.2 ps at the latest pin, 94.8 ps of skew in
+each bank and 137.7 ps across (``make eco-check-clock-highworth_l1``). The
+top's own stages on run 36 miss setup by 0.7 ps after the clock tree and by
+93.5 ps after routing, and its ECO closes it. The project's own equivalence
+step proves the bank ECO's final netlist equal to the patched RTL, and the
+top's ECO database equal to its RTL. Scan capture is not simulated, since the
+checks only shift. Sign-off's drop solve fails the top at the banks' pin
+nodes, which it feeds at the middle of each supply strap, and our own check
+with each bank as one load on its pins reads 0.90% on VDD and 0.96% on VSS on top run 38, whose grid is run 36's. The block is
+therefore not signed off, and only a SIGNOFF PASS of a whole sign-off run
+counts.
