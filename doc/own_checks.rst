@@ -36,6 +36,13 @@ that can't be read fails it too.
      - each check on its bad case, which it must fail
      - ``build/checks/cases/``
 
+The same checks take the ECO levels' builds, which are the ones handed
+on, through ``eco-check-flat-LEVEL``, ``eco-check-clock-LEVEL``,
+``eco-check-cells-LEVEL`` and ``eco-check-ir-highworth_l1`` (and
+``eco-checks`` for all, the scan and reset simulations included); their
+reports go to ``build/checks/eco/``, and the top takes the ECO banks' netlist
+and extraction, and the power of the bank ECO's sign-off record.
+
 ``LEVEL`` is ``l1_bank`` or ``highworth_l1``. The scripts are in ``checks/``:
 a Python driver for each check and the timer sessions that it starts through
 ``$(PNR)``. The drop check's session runs through ``$(OPENROAD)`` instead and
