@@ -19,21 +19,25 @@ help:
 	@echo "make rtl                 lint the RTL"
 	@echo "make model               Murphi protocol models (outside CI)"
 	@echo "make model-test          reference model tests"
-	@echo "make bench               sign-off's lock, design and bench checks at both levels"
+	@echo "make bench               sign-off's function checks at both ECO levels"
 	@echo "make place-LEVEL         the flow up to placement (synth-, floorplan-, flow- likewise)"
+	@echo "make flow-l1_bank_eco    the bank's ECO on the frozen bank (flow-highworth_l1_eco for the top)"
+	@echo "make eco-checks          the own checks on the ECO builds"
 	@echo "make early-LEVEL         sign-off's early check on the placed design"
 	@echo "make check-floorplan     floorplan and scan rules on both placed levels"
 	@echo "make equiv-LEVEL         the last netlist of the flow against the RTL"
 	@echo "make test                everything that CI runs"
 	@echo "make signoff             every level from a clean checkout, then sign-off"
-	@echo "make views               hand-off views of both levels in build/views"
+	@echo "make views               hand-off views of both levels, from their ECO builds, in build/views"
 	@echo "make views-read          the top's views read into a fresh session"
 	@echo "make clock-report-LEVEL  flat insertion delay and skew at SS and FF"
 	@echo "make budgets             port and clock budgets as built"
 
 # RTL
-rtl:
+# The frozen RTL and the ECO's patched copy
+rtl: eco-sources
 	verilator --lint-only -Wall tests/lint.vlt $(RTL) $(SIM_MODELS) --top-module highworth_l1
+	verilator --lint-only -Wall tests/lint.vlt $(addprefix build/eco/,$(RTL)) $(SIM_MODELS) --top-module highworth_l1
 
 # REFERENCE MODEL
 model-test:
