@@ -15,9 +15,11 @@ The block is not signed off. The layout that is handed on is that of the
 ECO levels: the frozen bank v5 with the tag completion ECO (329 cells at the
 tag macros' write data, proved equal to the patched RTL), and the frozen top
 run 36 with those banks, whose own cells and wires the ECO does not change
-(*Tag completion ECO on bank v5 and top run 36*). The top meets setup and hold
-in its flow (+0.3 ps at SS, +2.8 ps at FF at finish). What is still open is
-listed at the end of these notes.
+(*Tag completion ECO on bank v5 and top run 36*). The bank's ECO passes a
+whole sign-off run. The top meets setup and hold in its flow (+0.3 ps at SS,
++2.8 ps at FF at finish) and in sign-off's timing of all six sessions
+(+1.6 ps at SS, +2.7 ps at FF), but no whole sign-off run of it was made.
+What is still open is listed at the end of these notes.
 
 Ports and budgets
 -----------------
@@ -360,8 +362,10 @@ Open items
      - ``make eco-check-flat-highworth_l1``; ``make check-flat-highworth_l1``
        on the rebuilt run 36
    * - Whole sign-off run of the top's ECO level
-     - not made: it takes some 5.5 hours on this machine
-     - ``signoff run --only`` on the timing, power and level groups of the top's ECO level, running when these notes were written
+     - not made: it takes some 5.5 hours on this machine. Its slack,
+       frozen, power and structure groups pass and its electrical group
+       fails only on the slew above
+     - ``signoff run --only`` on those groups of the top's ECO level
 
 The clock misses its insertion delay and skew limits, as given under Clock
 (review rows R5-2 and R5-3): 769.2 ps at the latest pin, 94.8 ps of skew in

@@ -159,5 +159,61 @@ mutants 28 of 30 and 18 of 20; coverage 100% of lines and branches; the
 frozen check counts 342 cells added, none removed, 166 resized, 63 moved and
 1,690 nets routed again.
 
+Sign-off of the top's ECO level, in groups (``signoff run --only
+slack,clocks,electrical`` and ``--only power,ir,levels,frozen,structure``,
+each with its own output folder)::
+
+    PASS  slack        42 of 42 items passed
+    OPEN  electrical   7 of 13 items passed
+          fail slew/func/SS: 202 pins over; worst u_bank3/rsp_data[164] 0.394 ns (at most 0.32)
+    PASS  frozen       6 of 6 items passed
+    PASS  power        3 of 3 items passed
+          note: each l1_bank counts with the 87.59 mW of its own run
+    PASS  structure    7 of 7 items passed
+
+Setup is +1.6 ps at SS, +80.4 ps at TT and +120.8 ps at FF in the func mode,
+and hold +21.7, +10.1 and +2.7 ps, as on run 36 (+1.6 ps and +2.7 ps in its
+whole run). The slew misses are run 36's: 202 pins at SS, 62 at TT and 48
+at FF, worst 394.0 ps. The first try of the top's ``frozen`` check stopped
+because its start was the final DEF itself, byte for byte; it now starts
+from the frozen ECO stage's database.
+
+.. list-table:: The ECO layout against the layout before the mend
+   :header-rows: 1
+
+   * - Figure
+     - Before the mend (bank v5, top run 36)
+     - ECO layout
+   * - Top setup at SS, sign-off
+     - +1.6 ps
+     - +1.6 ps
+   * - Top SLVT share
+     - 21.66%
+     - 21.66%
+   * - Output ports behind a buffer
+     - all
+     - all
+   * - Bank flat setup at SS
+     - +23.3 ps
+     - +1.9 ps
+   * - Skew within each bank
+     - 95.1 ps
+     - 94.8 ps
+   * - Top slew, worst pin
+     - 394.0 ps
+     - 394.0 ps
+   * - Top flat setup at SS
+     - -42.6 ps
+     - -42.8 ps
+   * - Top flat hold at SS
+     - -31.5 ps
+     - -31.7 ps
+
+The top's flat figures are 0.2 ps worse; the same check on the rebuilt run 36
+reads -42.6 ps and -31.5 ps again. The bank's register clock mean moved
+0.2 ps later with the ECO (its tag way 3 clock pins 0.4 ps): the ECO's
+router routed one leaf clock net again (``clknet_leaf_86_clk``), and its new
+wires lie beside others. This was not traced further.
+
 .. image:: l1_bank_eco.png
    :alt: Bank v5 with the tag completion ECO after finish, drawn by the flow's picture step and scaled to 1,200 pixels

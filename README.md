@@ -24,7 +24,7 @@ write-data pins of the tag macros on bank v5's routed database, whose
 netlist is proved equal to the patched RTL, and leaves the top's own layout
 as it is (`runs/tag_completion_eco.rst`). The ECO levels `l1_bank_eco` and
 `highworth_l1_eco` are the design that is handed off and signed off.
-The bank's ECO passes a whole sign-off run (SIGNOFF PASS, 29 passed). The top's ECO level reads setup +0.3 ps at SS and hold +2.8 ps at FF at finish in the flow, as run 36 did; sign-off's timing, power and level checks of it were running when these notes were written, and its whole run was not made.
+The bank's ECO passes a whole sign-off run (SIGNOFF PASS, 29 passed). The top's ECO level reads setup +0.3 ps at SS and hold +2.8 ps at FF at finish in the flow, as run 36 did, and sign-off's timing of it meets setup and hold in all six sessions (+1.6 ps at SS, +2.7 ps at FF), with run 36's slew misses and every port buffered. Its whole sign-off run was not made.
 
 A layout of the fix without an ECO (bank v9, top runs 37 to 39) left the top
 worse than before it and is not kept; its settings and the ECO's weak-driver
@@ -58,11 +58,11 @@ are in `runs/`.
 | Bank setup slack, 833 ps | at least 0 | +9.0 ps SS, +92.8 TT, +125.6 FF | whole sign-off of the bank's ECO, `runs/tag_completion_eco.rst` |
 | Bank hold slack | at least 0 | +28.3 ps SS, +18.7 TT, +9.1 FF | same |
 | Bank static IR drop | 1.0% | 0.57% on the worse rail (4.01 mV) | same |
-| Top setup slack at SS | at least 0 | +0.3 ps after the ECO and at finish (run 36: sign-off +1.6 ps at SS) | flow of the top's ECO level; `signoff run --only slack,clocks,electrical` on it running |
-| Top hold slack | at least 0 | +2.8 ps at FF at finish (run 36: sign-off +2.7 ps at FF) | same |
+| Top setup slack at SS | at least 0 | sign-off +1.6 ps func SS, +80.4 ps TT, +120.8 ps FF, shift +183.2 ps SS; flow +0.3 ps after the ECO and at finish | `signoff run --only slack,clocks,electrical` on the top's ECO level; its flow |
+| Top hold slack | at least 0 | sign-off +2.7 ps FF, +10.1 ps TT, +21.7 ps SS in both modes; flow +2.8 ps at FF at finish | same |
 | Top routing | no violations | 0 router violations, 0 wiring faults; the ECO changes no cell or wire of the top | top run 36 and its ECO level |
-| Top slew | at most 320 ps | run 36: 202 pins over at SS, 62 at TT and 48 at FF, worst u_bank3/rsp_data[164] at 394.0 ps (missed, review row R5-4): bank outputs by the bank's timing view, and the buffers behind them | whole sign-off run on top run 36 |
-| Buffer or pad at each switching port | every port | run 36: every port (`port_buffers` passed) | same |
+| Top slew | at most 320 ps | 202 pins over at SS, 62 at TT and 48 at FF, worst u_bank3/rsp_data[164] at 394.0 ps, as on run 36 (missed, review row R5-4): bank outputs by the bank's timing view, and the buffers behind them | `signoff run --only slack,clocks,electrical` on the top's ECO level |
+| Buffer or pad at each switching port | every port | every port (`port_buffers` passed) | same |
 | Top static IR drop, with the eight banks' power | 2.0% | own check, each bank as one load on its pins: 0.90% VDD, 0.96% VSS on top run 38, whose grid is run 36's; sign-off about 10% at the banks' pin nodes, which its solve feeds at the middle of each strap (open, `tool:`) | `make eco-check-ir-highworth_l1`; `signoff run --only power,ir,levels` on top run 37, same grid |
 | Insertion delay, clock pin to every flop and SRAM | at most 640 ps | 769.2 ps flat (missed); trials on bank v5: 701.9 ps with the banks moved west (T1), 757.4 ps with the trunks on M6 and M7 (T3), neither closed in timing | `make eco-check-clock-highworth_l1`, trials T1 and T3 |
 | Skew within a partition, across the block | 60 ps, 120 ps | 94.8 ps in each bank, tag way 3 61.4 ps early; 137.7 ps across (missed); trial bank v8: 50.1 ps in the bank; trial T3: 114.6 ps across | `make eco-check-clock-LEVEL`, trial bank v8 and trial T3 |
