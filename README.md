@@ -22,7 +22,7 @@ holds the RTL change and the two bench sequences that fail without it, and
 `make` applies it to a copy in `build/eco`. The ECO adds 329 cells at 188
 write-data pins of the tag macros on bank v5's routed database, whose
 netlist is proved equal to the patched RTL, and leaves the top's own layout
-as it is (`runs/tag_completion_eco.rst`). The ECO levels `l1_bank_eco` and
+as it is (run record *Tag completion ECO on bank v5 and top run 36*). The ECO levels `l1_bank_eco` and
 `highworth_l1_eco` are the design that is handed off and signed off.
 The bank's ECO passes a whole sign-off run (SIGNOFF PASS, 29 passed). The top's ECO level reads setup +0.3 ps at SS and hold +2.8 ps at FF at finish in the flow, as run 36 did, and sign-off's timing of it meets setup and hold in all six sessions (+1.6 ps at SS, +2.7 ps at FF), with run 36's slew misses and every port buffered. Its whole sign-off run was not made.
 
@@ -32,18 +32,19 @@ passes that it used run at commit 3eaa9f7.
 
 Sign-off's drop solve at the top feeds each bank at the middle of its
 supply straps and reads some 10% there. Our own check, with each bank as one
-load on its pins, reads 0.90% and 0.96% against the top's 2.0% (*Flat
+load on its pins, reads 0.90% and 0.96% against the top's 2.0% on top run 38,
+whose grid is run 36's (*Flat
 timing, clock, cell-mix and drop checks*, section Top drop with the banks as
 loads). The item stays open in `signoff/pending` with a reason that starts
 with `tool:`. The top's whole sign-off run is a serial chain of some 5.5
-hours on this machine (`runs/signoff_time.rst`), so `make signoff` does not
+hours on this machine (run record *Whole sign-off run time*), so `make signoff` does not
 fit in six hours.
 
 The top also misses the insertion-delay limit and both skew limits, and flat
 timing with the banks by instance reads its ports worse than the flow does;
-these stand as they were on run 36. The clock was planned again
-(`doc/plan.rst`, Clock plan; review rows R6-1 to R6-12), and trials of each
-part are in `runs/highworth_l1_clock.rst`. None of these is in the committed
+these stand as they were on run 36, the flat figures 0.2 ps worse. The clock
+was planned again (*Highworth-L1 design specification*, section Clock plan; review rows R6-1 to R6-12), and trials of each
+part are in the run record *Clock re-plan trials*. None of these is in the committed
 settings yet. The table gives each target against the last measured figure
 and the run that made it. Open items are listed in `signoff/pending`; runs
 are in `runs/`.
