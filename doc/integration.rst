@@ -358,7 +358,9 @@ Open items
        hold -31.7 ps at SS and -60.7 ps at FF on ``fab_fill_credit``,
        ``rsp0_data`` and ``rsp1_data``, each 0.2 ps worse than run 36 with
        bank v5. The banks' later registers move the reference of the port
-       budgets
+       budgets; the ECO's routes couple onto one bank clock trunk and put
+       the bank's registers 0.22 ps later (run record *Tag completion ECO on
+       bank v5 and top run 36*, section Clock arrival after the ECO)
      - ``make eco-check-flat-highworth_l1``; ``make check-flat-highworth_l1``
        on the rebuilt run 36
    * - Whole sign-off run of the top's ECO level
@@ -372,8 +374,10 @@ The clock misses its insertion delay and skew limits, as given under Clock
 each bank and 137.7 ps across (``make eco-check-clock-highworth_l1``). The
 top's own stages on run 36 miss setup by 0.7 ps after the clock tree and by
 93.5 ps after routing, and its ECO closes it. The project's own equivalence
-step proves the bank ECO's final netlist equal to the patched RTL, and the
-top's ECO database equal to its RTL. Scan capture is not simulated, since the
+step proves the bank ECO's final netlist equal to the patched RTL and the
+top's placed database equal to its RTL; it refuses the top's databases from
+the clock tree on, which is an open item (``equiv/highworth_l1`` in
+``signoff/pending``). Scan capture is not simulated, since the
 checks only shift. Sign-off's drop solve fails the top at the banks' pin
 nodes, which it feeds at the middle of each supply strap, and our own check
 with each bank as one load on its pins reads 0.90% on VDD and 0.96% on VSS on top run 38, whose grid is run 36's. The block is

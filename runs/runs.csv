@@ -96,3 +96,7 @@ eco_choice_layout,l1_bank_eco,eco,2.5,,10.1,,0,,"ECO trial: 2:1 choices at the i
 eco_v5,l1_bank_eco,eco,1.9,,10.1,,0,19245,"kept: choices at 188 write-data pins with values from the probe's kept wires only (329 cells, 13 repair buffers); 0 wiring faults; final netlist proved equal to the patched RTL in 20 s"
 finish_eco_v5,l1_bank_eco,finish,1.9,,10.1,,0,,"39145 cells, SLVT 11.4%, hold buffers 5.65%; flat setup +1.9 ps SS, hold +10.1 ps FF; skew 94.8 ps; scan 2 of 2, reset-x pass"
 eco_36,highworth_l1_eco,eco,0.3,,2.8,,0,267992,"top run 36 with the banks of eco_v5: no sink of the top changes, so its layout stays; setup and hold as run 36"
+eco_spacing,l1_bank_eco,eco,-1.2,,10.1,,0,,"ECO trial (ECO_NET_SPACING M2 0.036 M3 0.036 M4 0.048 M5 0.048): wider spacing on the 728 nets that the ECO routes; clock nets +22.4 fF against bank v5 (kept ECO +10.4 fF), register clock mean +0.308 ps (kept ECO +0.224 ps); not kept"
+eco_keepout1,l1_bank_eco,eco,1.7,,10.1,,0,,"ECO trial (ECO_CLOCK_KEEPOUT clk clknet_*): the free track beside every clock wire blocked while routing, 28588 pieces; clock nets +0.4 fF, but clknet_2_1_0_clk +0.33 fF from nets two tracks away; register clock mean +0.198 ps; not kept"
+eco_keepout2,l1_bank_eco,eco,-56.4,,1.9,,26,,"ECO trial (ECO_CLOCK_KEEPOUT clk clknet_*, ECO_CLOCK_KEEPOUT_TRACKS 2): two tracks beside every clock wire, 16322 pieces; the routed repairs end with markers; not kept"
+eco_keepout2_trunk,l1_bank_eco,eco,-206.3,,4.7,,19,,"ECO trial (ECO_CLOCK_KEEPOUT clk clknet_[0-9]*, ECO_CLOCK_KEEPOUT_TRACKS 2): two tracks beside the trunk nets only, 8500 pieces; the routed repairs end with markers; not kept"

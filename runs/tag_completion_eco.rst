@@ -210,10 +210,74 @@ from the frozen ECO stage's database.
      - -31.7 ps
 
 The top's flat figures are 0.2 ps worse; the same check on the rebuilt run 36
-reads -42.6 ps and -31.5 ps again. The bank's register clock mean moved
-0.2 ps later with the ECO (its tag way 3 clock pins 0.4 ps): the ECO's
-router routed one leaf clock net again (``clknet_leaf_86_clk``), and its new
-wires lie beside others. This was not traced further.
+reads -42.6 ps and -31.5 ps again. The flat check counts the port budgets
+from the mean clock arrival of all registers in view, the banks' among them,
+and that mean moved later with the ECO.
+
+Clock arrival after the ECO
+---------------------------
+
+The bank's clock check (``clock_budget.py``, SS, late derate) was run on
+bank v5 and on each ECO below, and the arrivals compared pin by pin.
+
+- Kept ECO: the registers' mean arrival is 0.224 ps later than on bank v5
+  (0.203 ps early), at most 2.4 ps at one pin. Only one clock net was routed
+  again (``clknet_leaf_86_clk``, some 100 registers, about 2.4 ps), but the
+  extracted capacitance of 108 clock nets rose, by 10.4 fF in all.
+- The 5,149 registers under ``clknet_2_1_0_clk`` arrive 0.40 ps later, the
+  5,402 under ``clknet_2_0_0_clk`` 0.05 ps. That trunk has 1,904 ohm of wire,
+  and its capacitance rose from 10.11 to 10.36 fF: three nets that the ECO
+  routed again (``_13214_``, ``_18838_`` and ``_18844_``) couple 0.27 to
+  0.34 fF more onto it. ``_13214_`` feeds the ECO's new select logic and runs
+  on M5 two tracks beside the trunk's M5 wire.
+
+.. list-table:: ECO trials on the clock arrival (bank, SS)
+   :header-rows: 1
+
+   * - Trial (setting of the ECO stage)
+     - Flow setup / hold
+     - Markers
+     - Clock nets' capacitance
+     - Register clock mean
+   * - Kept ECO
+     - +1.9 / +10.1 ps
+     - 0
+     - +10.4 fF
+     - +0.224 ps
+   * - Wider spacing on the 728 routed nets (``ECO_NET_SPACING`` =
+       M2 0.036, M3 0.036, M4 0.048, M5 0.048)
+     - -1.2 / +10.1 ps
+     - 0
+     - +22.4 fF
+     - +0.308 ps
+   * - One free track blocked beside every clock wire while routing
+       (``ECO_CLOCK_KEEPOUT`` = ``clk clknet_*``, 28,588 pieces)
+     - +1.7 / +10.1 ps
+     - 0
+     - +0.4 fF (``clknet_2_1_0_clk`` still +0.33 fF, from the same nets two
+       tracks away)
+     - +0.198 ps
+   * - Two tracks beside every clock wire (``ECO_CLOCK_KEEPOUT_TRACKS`` = 2,
+       16,322 pieces)
+     - -56.4 / +1.9 ps
+     - 26
+     - not read
+     - not read
+   * - Two tracks beside the trunk nets only (``clk clknet_[0-9]*``, 8,500
+       pieces)
+     - -206.3 / +4.7 ps
+     - 19
+     - not read
+     - not read
+
+The spacing rule lengthens the new routes and adds coupling. One blocked
+track leaves the nets that run two tracks away, which carry most of it. Two
+blocked tracks leave the routed repairs too few tracks near the tag pipeline:
+they end with router markers and setup misses. None of the trials is kept,
+and the top's flat figures stay at -42.8 ps and -31.7 ps, listed in
+``signoff/pending``. The trials run with ``flow/flow.py l1_bank_eco --build
+DIR --set NAME=VALUE --to finish``; the settings are off in the committed
+levels.
 
 .. image:: l1_bank_eco.png
    :alt: Bank v5 with the tag completion ECO after finish, drawn by the flow's picture step and scaled to 1,200 pixels

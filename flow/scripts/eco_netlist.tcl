@@ -102,6 +102,169 @@ proc eco_rewire {inst_name pin net_name} {
 set eco_sink_places [dict create]
 set eco_released {}
 
+# The rectangles of a net's routed wires and vias, as {layer x0 y0 x1 y1}.
+proc shape_boxes {net} {
+  set boxes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $boxes
+  }
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+        lappend boxes [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    } else {
+      lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $boxes
+}
+
+# Blockages on the free track pieces beside the wires of the clock nets that
+# match patterns, on the routing layers from min_layer to max_layer, tracks
+# deep; returns the blockages made.
+proc clock_keepouts {block patterns min_layer max_layer tracks} {
+  set tech [[ord::get_db] getTech]
+  set units [$tech getDbUnitsPerMicron]
+  set layers {}
+  set in_range 0
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    if {[$layer getName] eq $min_layer} { set in_range 1 }
+    if {$in_range} { lappend layers [$layer getName] }
+    if {[$layer getName] eq $max_layer} break
+  }
+  # Occupied boxes of every shape but the named clock nets, by layer.
+  set clock_boxes {}
+  array set occupied {}
+  foreach net [$block getNets] {
+    set clock 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$net getName]]} { set clock 1; break }
+    }
+    foreach box [shape_boxes $net] {
+      set name [lindex $box 0]
+      if {$name ni $layers} continue
+      if {$clock} {
+        lappend clock_boxes $box
+      }
+      lappend occupied($name) [lrange $box 1 end]
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} continue
+        set name [[$sbox getTechLayer] getName]
+        if {$name in $layers} {
+          lappend occupied($name) [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach name $layers {
+      lappend occupied($name) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getName] in $layers} {
+      lappend occupied([$layer getName]) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  # Bins of 2 um for the search.
+  set bin [expr {2 * $units}]
+  array set grid {}
+  foreach name $layers {
+    if {![info exists occupied($name)]} continue
+    foreach box $occupied($name) {
+      lassign $box x0 y0 x1 y1
+      for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+        for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+          lappend grid($name,$i,$j) $box
+        }
+      }
+    }
+  }
+  set created {}
+  foreach box $clock_boxes {
+    lassign $box name x0 y0 x1 y1
+    set layer [$tech findLayer $name]
+    set width [$layer getWidth]
+    set spacing [$layer getSpacing]
+    set pitch [$layer getPitch]
+    set depth [expr {$width + ($tracks - 1) * $pitch}]
+    set end_space [expr {2 * $spacing}]
+    set horizontal [expr {($x1 - $x0) >= ($y1 - $y0)}]
+    foreach side {-1 1} {
+      if {$horizontal} {
+        if {$side < 0} {
+          set strip [list $x0 [expr {$y0 - $spacing - $depth}] $x1 [expr {$y0 - $spacing}]]
+        } else {
+          set strip [list $x0 [expr {$y1 + $spacing}] $x1 [expr {$y1 + $spacing + $depth}]]
+        }
+      } else {
+        if {$side < 0} {
+          set strip [list [expr {$x0 - $spacing - $depth}] $y0 [expr {$x0 - $spacing}] $y1]
+        } else {
+          set strip [list [expr {$x1 + $spacing}] $y0 [expr {$x1 + $spacing + $depth}] $y1]
+        }
+      }
+      lassign $strip sx0 sy0 sx1 sy1
+      # Cut the strip along its length where a shape comes within spacing.
+      set pieces [list [expr {$horizontal ? [list $sx0 $sx1] : [list $sy0 $sy1]}]]
+      set seen {}
+      for {set i [expr {($sx0 - $end_space) / $bin}]} {$i <= ($sx1 + $end_space) / $bin} {incr i} {
+        for {set j [expr {($sy0 - $end_space) / $bin}]} {$j <= ($sy1 + $end_space) / $bin} {incr j} {
+          if {![info exists grid($name,$i,$j)]} continue
+          foreach other $grid($name,$i,$j) {
+            lassign $other ox0 oy0 ox1 oy1
+            if {$ox1 + $spacing <= $sx0 || $ox0 - $spacing >= $sx1} continue
+            if {$oy1 + $spacing <= $sy0 || $oy0 - $spacing >= $sy1} continue
+            if {$horizontal} {
+              set cut [list [expr {$ox0 - $end_space}] [expr {$ox1 + $end_space}]]
+            } else {
+              set cut [list [expr {$oy0 - $end_space}] [expr {$oy1 + $end_space}]]
+            }
+            set kept {}
+            foreach piece $pieces {
+              lassign $piece a b
+              lassign $cut c d
+              if {$d <= $a || $c >= $b} {
+                lappend kept $piece
+                continue
+              }
+              if {$c > $a} { lappend kept [list $a $c] }
+              if {$d < $b} { lappend kept [list $d $b] }
+            }
+            set pieces $kept
+          }
+        }
+      }
+      foreach piece $pieces {
+        lassign $piece a b
+        if {$b - $a < 4 * $width} continue
+        if {$horizontal} {
+          lappend created [odb::dbObstruction_create $block $layer $a $sy0 $b $sy1]
+        } else {
+          lappend created [odb::dbObstruction_create $block $layer $sx0 $a $sx1 $b]
+        }
+      }
+    }
+  }
+  return $created
+}
+
 set frozen_cells [get_cells *]
 set frozen_names [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -269,6 +432,37 @@ if {$edited} {
       odb::dbWire_destroy $wire
     }
   }
+  # SPACING RULE
+  # With ECO_NET_SPACING (layer and spacing pairs, in um), every net without
+  # wires, the changed nets and the new ones, takes a rule of wider spacing
+  # for its new wires. A trial setting; the committed levels leave it unset.
+  if {[info exists ECO_NET_SPACING]} {
+    create_ndr -name eco_spacing -spacing $ECO_NET_SPACING
+    set spaced 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL"} continue
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+      assign_ndr -ndr eco_spacing -net [$net getName]
+      incr spaced
+    }
+    puts "eco: $spaced nets without wires take the spacing rule"
+  }
+  # CLOCK KEEP-OUT
+  # With ECO_CLOCK_KEEPOUT set (patterns of clock nets), the free tracks
+  # beside each wire of those nets, ECO_CLOCK_KEEPOUT_TRACKS deep (default 1),
+  # are blocked while the changed nets are routed and repaired, so that no new
+  # wire runs along the tree; the blockages go before the final checks. A
+  # track piece that another shape holds, within the layer's spacing, stays
+  # open. A trial setting; the committed levels leave it unset.
+  set eco_keepouts {}
+  if {[info exists ECO_CLOCK_KEEPOUT]} {
+    if {![info exists ECO_CLOCK_KEEPOUT_TRACKS]} {
+      set ECO_CLOCK_KEEPOUT_TRACKS 1
+    }
+    set eco_keepouts [clock_keepouts $block $ECO_CLOCK_KEEPOUT $MIN_ROUTING_LAYER $MAX_ROUTING_LAYER \
+      $ECO_CLOCK_KEEPOUT_TRACKS]
+    puts "eco: [llength $eco_keepouts] track pieces beside the clock nets blocked"
+  }
   global_route -end_incremental
   set drc_report $reports/eco_drc.rpt
   set stop_file [file join $results detailed_route.stop]
@@ -289,6 +483,9 @@ if {$edited} {
   set drc_report $reports/eco_drc.rpt
 }
 
+foreach obstruction $eco_keepouts {
+  odb::dbObstruction_destroy $obstruction
+}
 # ROUTER MARKERS
 check_routes $drc_report
 set file [open $drc_report]
