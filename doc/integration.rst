@@ -186,7 +186,7 @@ and 2.0% for the top.
      - whole sign-off run of the bank's ECO
    * - Top static drop (2.0%), each bank as one load on its pins
      - 0.90% on VDD and 0.96% on VSS on top run 38, whose grid is run 36's
-     - ``make eco-check-ir-highworth_l1`` on the top's ECO level
+     - ``make check-ir-highworth_l1`` on top run 38
    * - Top static drop, sign-off's solve
      - 10.07% on VDD, 11.41% on VSS, at the banks' pin nodes (its solve
        feeds each bank at the middle of its supply straps); at most 1.13%
