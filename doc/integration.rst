@@ -185,8 +185,9 @@ and 2.0% for the top.
      - 0.57% (4.01 mV)
      - whole sign-off run of the bank's ECO
    * - Top static drop (2.0%), each bank as one load on its pins
-     - 0.90% on VDD and 0.96% on VSS on top run 38, whose grid is run 36's
-     - ``make check-ir-highworth_l1`` on top run 38
+     - 0.90% on VDD (6.29 mV) and 0.96% on VSS (6.72 mV), the banks at
+       87.59 mW each
+     - ``make eco-check-ir-highworth_l1`` on the top's ECO level
    * - Top static drop, sign-off's solve
      - 10.07% on VDD, 11.41% on VSS, at the banks' pin nodes (its solve
        feeds each bank at the middle of its supply straps); at most 1.13%
@@ -380,6 +381,7 @@ the clock tree on, which is an open item (``equiv/highworth_l1`` in
 ``signoff/pending``). Scan capture is not simulated, since the
 checks only shift. Sign-off's drop solve fails the top at the banks' pin
 nodes, which it feeds at the middle of each supply strap, and our own check
-with each bank as one load on its pins reads 0.90% on VDD and 0.96% on VSS on top run 38, whose grid is run 36's. The block is
+with each bank as one load on its pins reads 0.90% on VDD and 0.96% on VSS on
+the top's ECO level. The block is
 therefore not signed off, and only a SIGNOFF PASS of a whole sign-off run
 counts.

@@ -163,7 +163,7 @@ resistances come from the kit's wire estimates at each layer's minimum
 width, and M8 and M9 from the grid script's values. The limit is the top's
 2.0% of the 3% allowed per rail.
 
-Results on top run 38 and its bad case:
+Results on top run 38, on the top's ECO level and its bad case:
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +172,11 @@ Results on top run 38 and its bad case:
      - VDD
      - VSS
      - Result
+   * - Top's ECO level (``make eco-check-ir-highworth_l1``), banks at
+       87.59 mW, top cells at 63.72 mW
+     - 0.90% (6.29 mV)
+     - 0.96% (6.72 mV)
+     - PASS
    * - Top run 38, banks at 87.83 mW, top cells at 63.72 mW
      - 0.90% (6.31 mV)
      - 0.96% (6.74 mV)

@@ -70,3 +70,69 @@ What was tried
 on this machine, with the top's database at its present size. The figures of
 the run started at 20:37 on run 36 are in the run record *Top level, clock
 tree and routing*, section Whole sign-off run on run 36, second run.
+
+Whole run on the top's ECO level
+--------------------------------
+
+A whole run of ``highworth_l1_eco`` (``make signoff-run-highworth_l1_eco
+SIGNOFF_CORES=12``) started at 16:20 in a session of its own, with the
+bank's ECO run recorded beforehand. It was stopped at 20:35, when the
+constraint audits, some three hours in series, could no longer end before
+the session did. By then these checks had their verdicts, each with the
+seconds from the start that the run printed::
+
+    PASS  size         2 of 2 items passed, 257 s
+    PASS  structure    7 of 7 items passed, 329 s
+    PASS  design       14 of 14 items passed, 468 s
+    PASS  bench        15 of 15 items passed, 3003 s
+    PASS  equiv        6 of 6 items passed, 3034 s
+    PASS  coverage     3 of 3 items passed, 3088 s
+    PASS  rtl          6 of 6 items passed, 3104 s
+    PASS  gatesim      24 of 24 items passed, 3275 s
+    PASS  crossings    3 of 3 items passed, 3519 s
+    PASS  frozen       6 of 6 items passed, 3545 s
+    PASS  mutants      2 of 2 items passed, 3681 s
+    PASS  grid         7 of 7 items passed, 4560 s
+    PASS  placement    4 of 4 items passed, 5665 s
+    PASS  macros       7 of 7 items passed, 12268 s
+    PASS  lvs          7 of 7 items passed, 13538 s
+    PASS  drc          3 of 3 items passed, 14206 s
+
+Not judged: routing, power, ir, corners, parasitics, slack, clocks,
+electrical, sdc, constrained, exceptions, levels, goals and record.
+
+.. list-table:: Serial sessions of the run on the ECO level, from the command and log files
+   :header-rows: 1
+
+   * - Session
+     - Start and end
+   * - Export, survey, extraction at SS
+     - 16:20 to 17:23
+   * - Grid, VSS
+     - 17:23 to 17:35
+   * - Timing, func FF / shift FF
+     - 17:53 to 18:15 / 18:15 to 18:41
+   * - Clock power
+     - 18:41 to 18:55
+   * - Timing, shift SS / func SS
+     - 18:55 to 19:17 / 19:17 to 19:43
+   * - Routing tile 17, twice
+     - 19:43 to 19:46, 20:05 to 20:08
+   * - Timing, func TT
+     - 20:08 to 20:28
+   * - Power
+     - started 20:32, stopped
+
+Each timing session took 22 to 26 minutes, against 11 to 15 on run 36. The
+sign-off process itself held 24 to 30 GB while they ran (7.4 GB on run 36),
+so a timing session of 7 to 18 GB pushed the machine into swap. What was
+left (one timing session, power, drop on both rails and the two audits of
+about 94 minutes each) comes to some four hours, so the whole run needs
+about eight hours here, longer than a session.
+
+The groups that it did not reach were run on their own (``signoff run
+--only``, each with its own output folder), as the run record *Tag
+completion ECO on bank v5 and top run 36* gives. A top database without
+its 5.3 million filler cells, or with fewer and wider ones, is the change
+that would let sign-off's sessions run side by side; the decap fill tried
+on run 36 (0.78 GB) was not small enough.

@@ -32,8 +32,8 @@ passes that it used run at commit 3eaa9f7.
 
 Sign-off's drop solve at the top feeds each bank at the middle of its
 supply straps and reads some 10% there. Our own check, with each bank as one
-load on its pins, reads 0.90% and 0.96% against the top's 2.0% on top run 38,
-whose grid is run 36's (*Flat
+load on its pins, reads 0.90% and 0.96% against the top's 2.0% on the top's
+ECO level (*Flat
 timing, clock, cell-mix and drop checks*, section Top drop with the banks as
 loads). The item stays open in `signoff/pending` with a reason that starts
 with `tool:`. The top's whole sign-off run is a serial chain of some 5.5
@@ -64,7 +64,7 @@ are in `runs/`.
 | Top routing | no violations | 0 router violations, 0 wiring faults; the ECO changes no cell or wire of the top | top run 36 and its ECO level |
 | Top slew | at most 320 ps | 202 pins over at SS, 62 at TT and 48 at FF, worst u_bank3/rsp_data[164] at 394.0 ps, as on run 36 (missed, review row R5-4): bank outputs by the bank's timing view, and the buffers behind them | `signoff run --only slack,clocks,electrical` on the top's ECO level |
 | Buffer or pad at each switching port | every port | every port (`port_buffers` passed) | same |
-| Top static IR drop, with the eight banks' power | 2.0% | own check, each bank as one load on its pins: 0.90% VDD, 0.96% VSS on top run 38, whose grid is run 36's; sign-off about 10% at the banks' pin nodes, which its solve feeds at the middle of each strap (open, `tool:`) | `make check-ir-highworth_l1` on top run 38; `signoff run --only power,ir,levels` on top run 37, same grid |
+| Top static IR drop, with the eight banks' power | 2.0% | own check, each bank as one load on its pins: 0.90% VDD, 0.96% VSS on the top's ECO level; sign-off about 10% at the banks' pin nodes, which its solve feeds at the middle of each strap (open, `tool:`) | `make eco-check-ir-highworth_l1`; `signoff run --only power,ir,levels` on top run 37, same grid |
 | Insertion delay, clock pin to every flop and SRAM | at most 640 ps | 769.2 ps flat (missed); trials on bank v5: 701.9 ps with the banks moved west (T1), 757.4 ps with the trunks on M6 and M7 (T3), neither closed in timing | `make eco-check-clock-highworth_l1`, trials T1 and T3 |
 | Skew within a partition, across the block | 60 ps, 120 ps | 94.8 ps in each bank, tag way 3 61.4 ps early; 137.7 ps across (missed); trial bank v8: 50.1 ps in the bank; trial T3: 114.6 ps across | `make eco-check-clock-LEVEL`, trial bank v8 and trial T3 |
 | Hold buffers | under 7% of cell area | bank 5.65%; top 6.54% | `make eco-check-cells-LEVEL` |
