@@ -189,18 +189,20 @@ and 2.0% for the top.
        87.59 mW each
      - ``make eco-check-ir-highworth_l1`` on the top's ECO level
    * - Top static drop, sign-off's solve
-     - 10.07% on VDD, 11.41% on VSS, at the banks' pin nodes (its solve
-       feeds each bank at the middle of its supply straps); at most 1.13%
-       and 1.29% elsewhere
-     - ``--only power,ir,levels`` on top run 37, whose grid is run 36's
+     - 10.04% on VDD (70.3 mV at ``u_bank4``), 11.38% on VSS (79.7 mV at
+       ``u_bank5``), at the banks' pin nodes (its solve feeds each bank at
+       the middle of its supply straps); at most 1.13% and 1.29% elsewhere
+       on top run 37, whose grid the ECO level keeps
+     - ``--only power,ir,levels`` on the top's ECO level; top run 37
    * - Bank power
      - 87.6 mW, 81.3 mW of it in the SRAMs
      - whole sign-off run of the bank's ECO
    * - Top power
      - 63.7 mW of the top's own cells (whole sign-off run on top run 30);
-       766.1 mW with the eight banks counted at 87.83 mW each (top run 37)
-     - whole sign-off run on top run 30; ``--only power,ir,levels`` on top
-       run 37
+       764.4 mW with the eight banks counted at 87.59 mW each (the top's
+       ECO level)
+     - whole sign-off run on top run 30; ``--only power,ir,levels`` on the
+       top's ECO level
 
 Sign-off's power check runs the bench's workload on the final netlist with
 extracted wires, and counts each bank at the power of its own run. Its drop
@@ -365,10 +367,16 @@ Open items
      - ``make eco-check-flat-highworth_l1``; ``make check-flat-highworth_l1``
        on the rebuilt run 36
    * - Whole sign-off run of the top's ECO level
-     - not made: it takes some 5.5 hours on this machine. Its slack,
-       frozen, power and structure groups pass and its electrical group
-       fails only on the slew above
-     - ``signoff run --only`` on those groups of the top's ECO level
+     - stopped after 4 h 15 min with 16 checks passed (size, structure,
+       design, bench, equiv, coverage, rtl, gatesim, crossings, frozen,
+       mutants, grid, placement, macros, lvs, drc); it needs about eight
+       hours on this machine. On their own, slack, frozen, power, structure
+       and levels pass, electrical fails only on the slew above and ir on
+       the ``tool:`` item above; routing, corners, parasitics, clocks, sdc,
+       constrained, exceptions, goals and record had no verdict on the ECO
+       level
+     - ``make signoff-run-highworth_l1_eco`` (stopped); ``signoff run
+       --only`` on those groups of the top's ECO level
 
 The clock misses its insertion delay and skew limits, as given under Clock
 (review rows R5-2 and R5-3): 769.2 ps at the latest pin, 94.8 ps of skew in

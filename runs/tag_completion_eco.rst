@@ -178,6 +178,29 @@ at FF, worst 394.0 ps. The first try of the top's ``frozen`` check stopped
 because its start was the final DEF itself, byte for byte; it now starts
 from the frozen ECO stage's database.
 
+A whole run of the top's ECO level (``make signoff-run-highworth_l1_eco
+SIGNOFF_CORES=12``) passed 16 checks in 4 h 15 min and was then stopped, as
+the rest could not end within the session (run record *Whole sign-off run
+time*, section Whole run on the top's ECO level). The groups that it had
+not reached and that no earlier group had judged ran on their own after
+it (``signoff run --only power,ir,levels``, own output folder)::
+
+    PASS  power        3 of 3 items passed, 2968 s
+          note: each l1_bank counts with the 87.59 mW of its own run
+    OPEN  ir           0 of 2 items passed, 6311 s
+          fail drop/VDD: 10.042 % (at most 2), 70.3 mV at u_bank4 (248.52, 426.33) [open: tool: ...]
+          fail drop/VSS: 11.382 % (at most 2), 79.7 mV at u_bank5 (409.608, 426.326) [open: tool: ...]
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: power_mw=764.4
+
+Sign-off 1.6d reads the drop as the earlier version did on run 37: at the
+banks' pin nodes, where its solve feeds each bank at the middle of its
+straps. The own check on the same layout (``make
+eco-check-ir-highworth_l1``), with each bank as one load on its straps cut
+into 2 um pieces, reads 0.90% on VDD (6.29 mV) and 0.96% on VSS (6.72 mV).
+A group of clocks, routing, corners, parasitics and sdc was started beside
+it and stopped before its first verdict, so that the drop could end.
+
 .. list-table:: The ECO layout against the layout before the mend
    :header-rows: 1
 

@@ -24,7 +24,7 @@ write-data pins of the tag macros on bank v5's routed database, whose
 netlist is proved equal to the patched RTL, and leaves the top's own layout
 as it is (run record *Tag completion ECO on bank v5 and top run 36*). The ECO levels `l1_bank_eco` and
 `highworth_l1_eco` are the design that is handed off and signed off.
-The bank's ECO passes a whole sign-off run (SIGNOFF PASS, 29 passed). The top's ECO level reads setup +0.3 ps at SS and hold +2.8 ps at FF at finish in the flow, as run 36 did, and sign-off's timing of it meets setup and hold in all six sessions (+1.6 ps at SS, +2.7 ps at FF), with run 36's slew misses and every port buffered. Its whole sign-off run was not made.
+The bank's ECO passes a whole sign-off run (SIGNOFF PASS, 29 passed). The top's ECO level reads setup +0.3 ps at SS and hold +2.8 ps at FF at finish in the flow, as run 36 did, and sign-off's timing of it meets setup and hold in all six sessions (+1.6 ps at SS, +2.7 ps at FF), with run 36's slew misses and every port buffered. A whole sign-off run of it was started in a session of its own and stopped after 4 h 15 min, with 16 checks passed (function, logic, frozen, grid, placement, macros, LVS and DRC) and the rest not yet reached: it needs about eight hours on this machine, longer than a session (run record *Whole sign-off run time*, section Whole run on the top's ECO level). The top is therefore not signed off.
 
 A layout of the fix without an ECO (bank v9, top runs 37 to 39) left the top
 worse than before it and is not kept; its settings and the ECO's weak-driver
@@ -36,9 +36,9 @@ load on its pins, reads 0.90% and 0.96% against the top's 2.0% on the top's
 ECO level (*Flat
 timing, clock, cell-mix and drop checks*, section Top drop with the banks as
 loads). The item stays open in `signoff/pending` with a reason that starts
-with `tool:`. The top's whole sign-off run is a serial chain of some 5.5
+with `tool:`. The top's whole sign-off run is a serial chain of some eight
 hours on this machine (run record *Whole sign-off run time*), so `make signoff` does not
-fit in six hours.
+fit in a session.
 
 The top also misses the insertion-delay limit and both skew limits, and flat
 timing with the banks by instance reads its ports worse than the flow does;
@@ -64,7 +64,7 @@ are in `runs/`.
 | Top routing | no violations | 0 router violations, 0 wiring faults; the ECO changes no cell or wire of the top | top run 36 and its ECO level |
 | Top slew | at most 320 ps | 202 pins over at SS, 62 at TT and 48 at FF, worst u_bank3/rsp_data[164] at 394.0 ps, as on run 36 (missed, review row R5-4): bank outputs by the bank's timing view, and the buffers behind them | `signoff run --only slack,clocks,electrical` on the top's ECO level |
 | Buffer or pad at each switching port | every port | every port (`port_buffers` passed) | same |
-| Top static IR drop, with the eight banks' power | 2.0% | own check, each bank as one load on its pins: 0.90% VDD, 0.96% VSS on the top's ECO level; sign-off about 10% at the banks' pin nodes, which its solve feeds at the middle of each strap (open, `tool:`) | `make eco-check-ir-highworth_l1`; `signoff run --only power,ir,levels` on top run 37, same grid |
+| Top static IR drop, with the eight banks' power | 2.0% | own check, each bank as one load on its pins: 0.90% VDD, 0.96% VSS on the top's ECO level; sign-off 10.04% VDD and 11.38% VSS at the banks' pin nodes, which its solve feeds at the middle of each strap (open, `tool:`) | `make eco-check-ir-highworth_l1`; `signoff run --only power,ir,levels` on the top's ECO level |
 | Insertion delay, clock pin to every flop and SRAM | at most 640 ps | 769.2 ps flat (missed); trials on bank v5: 701.9 ps with the banks moved west (T1), 757.4 ps with the trunks on M6 and M7 (T3), neither closed in timing | `make eco-check-clock-highworth_l1`, trials T1 and T3 |
 | Skew within a partition, across the block | 60 ps, 120 ps | 94.8 ps in each bank, tag way 3 61.4 ps early; 137.7 ps across (missed); trial bank v8: 50.1 ps in the bank; trial T3: 114.6 ps across | `make eco-check-clock-LEVEL`, trial bank v8 and trial T3 |
 | Hold buffers | under 7% of cell area | bank 5.65%; top 6.54% | `make eco-check-cells-LEVEL` |
