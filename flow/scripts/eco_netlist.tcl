@@ -273,6 +273,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 global_route -start_incremental
 source $results/eco_edits.tcl
 set edited [expr {[llength $eco_cells] + [llength $eco_released]}]
+# Blockages of the clock keep-out trial, none unless it is set
+set eco_keepouts {}
 puts "eco: [llength $eco_cells] cells added, [llength $eco_released] sinks rewired"
 
 # A netlist without a change keeps its layout and routes as they are.
@@ -454,7 +456,6 @@ if {$edited} {
   # wire runs along the tree; the blockages go before the final checks. A
   # track piece that another shape holds, within the layer's spacing, stays
   # open. A trial setting; the committed levels leave it unset.
-  set eco_keepouts {}
   if {[info exists ECO_CLOCK_KEEPOUT]} {
     if {![info exists ECO_CLOCK_KEEPOUT_TRACKS]} {
       set ECO_CLOCK_KEEPOUT_TRACKS 1
