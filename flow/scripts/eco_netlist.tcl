@@ -128,9 +128,10 @@ proc shape_boxes {net} {
   return $boxes
 }
 
-# Blockages on the free track pieces beside the wires of the clock nets that
-# match patterns, on the routing layers from min_layer to max_layer, tracks
-# deep; returns the blockages made.
+# Blockages on the free track pieces beside the wires of the clock nets (of
+# signal type CLOCK, gated branches included) whose names match patterns, on
+# the routing layers from min_layer to max_layer, tracks deep; returns the
+# blockages made.
 proc clock_keepouts {block patterns min_layer max_layer tracks} {
   set tech [[ord::get_db] getTech]
   set units [$tech getDbUnitsPerMicron]
@@ -147,14 +148,30 @@ proc clock_keepouts {block patterns min_layer max_layer tracks} {
   array set occupied {}
   foreach net [$block getNets] {
     set clock 0
-    foreach pattern $patterns {
+    if {[$net getSigType] ne "CLOCK"} {
+      set patterns_here {}
+    } else {
+      set patterns_here $patterns
+    }
+    foreach pattern $patterns_here {
       if {[string match $pattern [$net getName]]} { set clock 1; break }
     }
+    # A clock net with a non-default rule keeps its wider spacing from the
+    # blockages too, so that the router leaves its wires where they are.
+    set rule [expr {$clock ? [$net getNonDefaultRule] : "NULL"}]
     foreach box [shape_boxes $net] {
       set name [lindex $box 0]
       if {$name ni $layers} continue
       if {$clock} {
-        lappend clock_boxes $box
+        set layer [$tech findLayer $name]
+        set gap [$layer getSpacing]
+        if {$rule ne "NULL"} {
+          set layer_rule [$rule getLayerRule $layer]
+          if {$layer_rule ne "NULL" && [$layer_rule getSpacing] > $gap} {
+            set gap [$layer_rule getSpacing]
+          }
+        }
+        lappend clock_boxes [concat $box $gap]
       }
       lappend occupied($name) [lrange $box 1 end]
     }
@@ -198,7 +215,7 @@ proc clock_keepouts {block patterns min_layer max_layer tracks} {
   }
   set created {}
   foreach box $clock_boxes {
-    lassign $box name x0 y0 x1 y1
+    lassign $box name x0 y0 x1 y1 gap
     set layer [$tech findLayer $name]
     set width [$layer getWidth]
     set spacing [$layer getSpacing]
@@ -209,15 +226,15 @@ proc clock_keepouts {block patterns min_layer max_layer tracks} {
     foreach side {-1 1} {
       if {$horizontal} {
         if {$side < 0} {
-          set strip [list $x0 [expr {$y0 - $spacing - $depth}] $x1 [expr {$y0 - $spacing}]]
+          set strip [list $x0 [expr {$y0 - $gap - $depth}] $x1 [expr {$y0 - $gap}]]
         } else {
-          set strip [list $x0 [expr {$y1 + $spacing}] $x1 [expr {$y1 + $spacing + $depth}]]
+          set strip [list $x0 [expr {$y1 + $gap}] $x1 [expr {$y1 + $gap + $depth}]]
         }
       } else {
         if {$side < 0} {
-          set strip [list [expr {$x0 - $spacing - $depth}] $y0 [expr {$x0 - $spacing}] $y1]
+          set strip [list [expr {$x0 - $gap - $depth}] $y0 [expr {$x0 - $gap}] $y1]
         } else {
-          set strip [list [expr {$x1 + $spacing}] $y0 [expr {$x1 + $spacing + $depth}] $y1]
+          set strip [list [expr {$x1 + $gap}] $y0 [expr {$x1 + $gap + $depth}] $y1]
         }
       }
       lassign $strip sx0 sy0 sx1 sy1
@@ -456,11 +473,24 @@ if {$edited} {
   # wire runs along the tree; the blockages go before the final checks. A
   # track piece that another shape holds, within the layer's spacing, stays
   # open. A trial setting; the committed levels leave it unset.
+  # With ECO_CLOCK_KEEPOUT_WIDE (patterns of clock nets, such as the trunks),
+  # those nets get ECO_CLOCK_KEEPOUT_WIDE_TRACKS tracks (default 2) beside
+  # them. They go first, since later strips stop at blockages already made.
+  # A trial setting; the committed levels leave it unset.
+  if {[info exists ECO_CLOCK_KEEPOUT_WIDE]} {
+    if {![info exists ECO_CLOCK_KEEPOUT_WIDE_TRACKS]} {
+      set ECO_CLOCK_KEEPOUT_WIDE_TRACKS 2
+    }
+    set wide [clock_keepouts $block $ECO_CLOCK_KEEPOUT_WIDE $MIN_ROUTING_LAYER $MAX_ROUTING_LAYER \
+      $ECO_CLOCK_KEEPOUT_WIDE_TRACKS]
+    puts "eco: [llength $wide] track pieces beside the wide keep-out's nets blocked"
+    set eco_keepouts $wide
+  }
   if {[info exists ECO_CLOCK_KEEPOUT]} {
     if {![info exists ECO_CLOCK_KEEPOUT_TRACKS]} {
       set ECO_CLOCK_KEEPOUT_TRACKS 1
     }
-    set eco_keepouts [clock_keepouts $block $ECO_CLOCK_KEEPOUT $MIN_ROUTING_LAYER $MAX_ROUTING_LAYER \
+    lappend eco_keepouts {*}[clock_keepouts $block $ECO_CLOCK_KEEPOUT $MIN_ROUTING_LAYER $MAX_ROUTING_LAYER \
       $ECO_CLOCK_KEEPOUT_TRACKS]
     puts "eco: [llength $eco_keepouts] track pieces beside the clock nets blocked"
   }
