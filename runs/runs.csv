@@ -100,3 +100,10 @@ eco_spacing,l1_bank_eco,eco,-1.2,,10.1,,0,,"ECO trial (ECO_NET_SPACING M2 0.036 
 eco_keepout1,l1_bank_eco,eco,1.7,,10.1,,0,,"ECO trial (ECO_CLOCK_KEEPOUT clk clknet_*): the free track beside every clock wire blocked while routing, 28588 pieces; clock nets +0.4 fF, but clknet_2_1_0_clk +0.33 fF from nets two tracks away; register clock mean +0.198 ps; not kept"
 eco_keepout2,l1_bank_eco,eco,-56.4,,1.9,,26,,"ECO trial (ECO_CLOCK_KEEPOUT clk clknet_*, ECO_CLOCK_KEEPOUT_TRACKS 2): two tracks beside every clock wire, 16322 pieces; the routed repairs end with markers; not kept"
 eco_keepout2_trunk,l1_bank_eco,eco,-206.3,,4.7,,19,,"ECO trial (ECO_CLOCK_KEEPOUT clk clknet_[0-9]*, ECO_CLOCK_KEEPOUT_TRACKS 2): two tracks beside the trunk nets only, 8500 pieces; the routed repairs end with markers; not kept"
+eco_trunk_3,l1_bank_eco,eco,0.6,,10.1,,0,,"ECO trial (ECO_CLOCK_KEEPOUT clknet_2_1_0_clk, ECO_CLOCK_KEEPOUT_TRACKS 3), blockages at the layer's spacing from the trunk: 36 pieces; the router moved the trunk itself (its non-default rule wants double spacing), clknet_2_1_0_clk 11.33 fF against 10.11 on bank v5; top flat -44.9 ps setup, -33.8 ps hold at SS; not kept"
+eco_trunk_2,l1_bank_eco,eco,0.6,,10.1,,0,,"ECO trial (as eco_trunk_3 with 2 tracks, 22 pieces): trunk moved, 12.60 fF; top flat -46.3 ps setup, -35.3 ps hold at SS; not kept"
+eco_ndr_trunk_2,l1_bank_eco,eco,0.8,,10.1,,0,,"ECO trial (blockages at the non-default rule's spacing; clknet_2_1_0_clk, 2 tracks, 22 pieces): trunk still moved, 11.20 fF; top flat -44.7 ps setup, -33.6 ps hold at SS; not kept"
+eco_ndr_clknet_1,l1_bank_eco,eco,0.6,,10.1,,0,,"ECO trial (blockages at the non-default rule's spacing; clk clknet_*, 1 track, 28407 pieces): trunk wires unchanged, clock nets +0.08 fF against bank v5, register clock mean +0.064 ps; top flat -42.6 ps setup, -31.6 ps hold at SS, -60.6 ps hold at FF; not kept"
+eco_ndr_clock_1,l1_bank_eco,eco,1.1,,10.1,,0,,"ECO trial (blockages at the non-default rule's spacing; every net of type CLOCK, gated branches too, 1 track, 59434 pieces): clock nets +0.27 fF, register clock mean +0.051 ps, reference register of the top's port budgets +0.072 ps; top flat -42.6 ps setup, -31.6 ps hold at SS, -60.6 ps hold at FF; best of the trials, not kept (its adoption redoes both levels' sign-off)"
+eco_ndr_clock_2,l1_bank_eco,eco,-6.9,,,,20,,"ECO trial (as eco_ndr_clock_1 with 2 tracks, 35525 pieces): the routed repairs end with 20 markers; not kept"
+eco_ndr_wide_trunk,l1_bank_eco,eco,-206.9,,6.6,,63,,"ECO trial (every CLOCK net 1 track, and 2 tracks beside clknet_0_clk clknet_1_* clknet_2_* with ECO_CLOCK_KEEPOUT_WIDE, 1424 + 59737 pieces): -206.9 ps setup after the ECO's route, and 63 markers still open in the router's tenth round of repair; stopped as not converging; not kept"

@@ -302,5 +302,81 @@ and the top's flat figures stay at -42.8 ps and -31.7 ps, listed in
 DIR --set NAME=VALUE --to finish``; the settings are off in the committed
 levels.
 
+Keep-out at the tree's own spacing
+----------------------------------
+
+The trials above left a blockage at the layer's spacing from each clock
+wire. The tree's trunks carry the tree builder's non-default rule of double
+spacing, so such a blockage broke the trunk's own rule, and the router moved
+the trunk: with blockages beside ``clknet_2_1_0_clk`` alone its routing grew
+from 60 DEF lines to 138 and 205, and its capacitance from 10.11 fF to 11.33
+and 12.60 fF. That also explains the two-track trials above. The ECO stage
+now keeps each blockage at the net's own rule spacing, takes only nets of
+signal type ``CLOCK`` (gated branches such as ``_11878__copy3``, whose names
+are not ``clknet_*``, among them), and has a wider keep-out for named nets
+(``ECO_CLOCK_KEEPOUT_WIDE``, ``ECO_CLOCK_KEEPOUT_WIDE_TRACKS``). All are
+trial settings, off in the committed levels.
+
+The top's flat check (``checks/flat_timing.py highworth_l1`` on the top's
+ECO netlist and extraction, with the trial bank's) judges each trial. The
+port budgets count from the register whose clock arrival is nearest the
+mean, here ``u_bank7/u_response_queue.rsp_tag[2]`` in every run, so the
+flat figures follow that register's clock.
+
+.. list-table:: ECO trials with the blockages at the tree's spacing (bank, SS; top flat check)
+   :header-rows: 1
+
+   * - Trial
+     - Flow setup / hold, markers
+     - Clock
+     - Top flat setup / hold SS / hold FF
+   * - Bank v5 and top run 36 (before the mend)
+     - +23.3 / +10.1 ps, 0
+     - reference
+     - -42.6 / -31.5 / -60.5 ps
+   * - Kept ECO
+     - +1.9 / +10.1 ps, 0
+     - mean +0.224 ps
+     - -42.8 / -31.7 / -60.7 ps
+   * - ``clknet_2_1_0_clk``, 3 and 2 tracks, layer spacing
+     - +0.6 / +10.1 ps, 0
+     - trunk moved
+     - -44.9 / -33.8 and -46.3 / -35.3 ps at SS
+   * - ``clknet_2_1_0_clk``, 2 tracks, rule spacing
+     - +0.8 / +10.1 ps, 0
+     - trunk moved (11.20 fF)
+     - -44.7 / -33.6 ps at SS
+   * - ``clk clknet_*``, 1 track, rule spacing
+     - +0.6 / +10.1 ps, 0
+     - trunks unchanged; mean +0.064 ps
+     - -42.6 / -31.6 / -60.6 ps
+   * - Every clock net, 1 track, rule spacing
+     - +1.1 / +10.1 ps, 0
+     - mean +0.051 ps, reference +0.072 ps
+     - -42.6 / -31.6 / -60.6 ps
+   * - Every clock net, 2 tracks
+     - -6.9 ps, 20 markers
+     - not read
+     - not read
+   * - Every clock net 1 track, the upper trunks 2
+     - -206.9 ps after routing, 63 markers in the tenth repair round
+     - stopped
+     - not read
+
+With one track blocked beside every clock net at the rule's spacing, the
+trunks keep their wires, the clock nets' capacitance is within 0.27 fF of
+bank v5, and flat setup is back at -42.6 ps. What is left on the reference
+register, +0.072 ps, comes from ``clknet_1_0_0_clk`` (+0.039 fF, from
+``fab_line[8]``) and ``clknet_2_1_0_clk`` (+0.050 fF, from ``_12496_``), two
+tracks away; it moves flat hold from -31.5 to -31.6 ps at SS and from -60.5
+to -60.6 ps at FF. Two blocked tracks, beside every clock net or beside the
+upper trunks only, leave the ECO's repairs too few tracks: they end with
+markers and, beside the trunks, with a setup miss of some 200 ps.
+
+The best trial, every clock net with one track, is not kept in this
+hand-off: the top's sign-off groups of the ECO level were judged on the kept
+bank, and a new bank redoes both levels' sign-off. The flat rows in
+``signoff/pending`` give both figures.
+
 .. image:: l1_bank_eco.png
    :alt: Bank v5 with the tag completion ECO after finish, drawn by the flow's picture step and scaled to 1,200 pixels
