@@ -363,18 +363,22 @@ Open items
        bank v5. The banks' later registers move the reference of the port
        budgets; the ECO's routes couple onto one bank clock trunk and put
        the bank's registers 0.22 ps later (run record *Tag completion ECO on
-       bank v5 and top run 36*, section Clock arrival after the ECO)
+       bank v5 and top run 36*, section Clock arrival after the ECO). An ECO
+       trial with one track blocked beside every clock net reads -42.6 ps,
+       -31.6 ps and -60.6 ps (section Keep-out at the tree's own spacing),
+       and is not in the hand-off
      - ``make eco-check-flat-highworth_l1``; ``make check-flat-highworth_l1``
        on the rebuilt run 36
    * - Whole sign-off run of the top's ECO level
      - stopped after 4 h 15 min with 16 checks passed (size, structure,
        design, bench, equiv, coverage, rtl, gatesim, crossings, frozen,
        mutants, grid, placement, macros, lvs, drc); it needs about eight
-       hours on this machine. On their own, slack, frozen, power, structure
-       and levels pass, electrical fails only on the slew above and ir on
-       the ``tool:`` item above; routing, corners, parasitics, clocks, sdc,
-       constrained, exceptions, goals and record had no verdict on the ECO
-       level
+       hours on this machine. On their own, slack, frozen, power, structure,
+       levels, parasitics and corners pass, electrical fails only on the
+       slew above and ir on the ``tool:`` item above; routing, clocks, sdc,
+       constrained, exceptions, goals and record have no verdict on the ECO
+       level, since their constraint audits alone run some seven hours in
+       series
      - ``make signoff-run-highworth_l1_eco`` (stopped); ``signoff run
        --only`` on those groups of the top's ECO level
 

@@ -136,3 +136,30 @@ completion ECO on bank v5 and top run 36* gives. A top database without
 its 5.3 million filler cells, or with fewer and wider ones, is the change
 that would let sign-off's sessions run side by side; the decap fill tried
 on run 36 (0.78 GB) was not small enough.
+
+Groups on their own
+-------------------
+
+The groups that no run had judged on the ECO level were started on 26
+December, in two runs with their own output folders:
+``--only constrained,exceptions -j 6`` at 00:16 and ``--only
+clocks,routing,corners,parasitics,sdc,goals -j 4`` at 00:39. The bank's ECO
+trials, the flat checks and a clean-clone run of CI's layout half ran beside
+them. Each run exported the layout and extracted it again (some 15 minutes),
+and then ran its six timing sessions one at a time, at 20 to 25 minutes each,
+so that the first constraint audit started at 02:49 in the first run and at
+03:32 in the second, whose ``sdc`` group audits the constraints too. The
+second run printed::
+
+    PASS  parasitics   3 of 3 items passed, 10401 s
+    PASS  corners      11 of 11 items passed, 10403 s
+          note: one set of RC rules serves the slow and the fast corner
+
+Its routing check splits tile 17 into parts and reroutes each one after the
+other (12 markers in the third part, 03:31), and the fourth part waits for
+the audit's session. At 05:00 both functional audits were still running (2 h
+11 min and 1 h 28 min), and the shift audits were queued behind them, so
+routing, clocks, sdc, goals, constrained and exceptions have no verdict on
+the ECO level. They need a run of their own of about seven hours: 15 minutes
+of export, 2.3 hours of timing sessions and two audits of two hours or more
+each, in series.

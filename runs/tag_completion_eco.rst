@@ -199,7 +199,11 @@ straps. The own check on the same layout (``make
 eco-check-ir-highworth_l1``), with each bank as one load on its straps cut
 into 2 um pieces, reads 0.90% on VDD (6.29 mV) and 0.96% on VSS (6.72 mV).
 A group of clocks, routing, corners, parasitics and sdc was started beside
-it and stopped before its first verdict, so that the drop could end.
+it and stopped before its first verdict, so that the drop could end. Run
+again with goals, and beside constrained and exceptions in a run of their
+own, it passed parasitics (3 of 3) and corners (11 of 11); the others were
+still in their constraint audits when the runs were stopped (run record
+*Whole sign-off run time*, section Groups on their own).
 
 .. list-table:: The ECO layout against the layout before the mend
    :header-rows: 1

@@ -24,7 +24,7 @@ write-data pins of the tag macros on bank v5's routed database, whose
 netlist is proved equal to the patched RTL, and leaves the top's own layout
 as it is (run record *Tag completion ECO on bank v5 and top run 36*). The ECO levels `l1_bank_eco` and
 `highworth_l1_eco` are the design that is handed off and signed off.
-The bank's ECO passes a whole sign-off run (SIGNOFF PASS, 29 passed). The top's ECO level reads setup +0.3 ps at SS and hold +2.8 ps at FF at finish in the flow, as run 36 did, and sign-off's timing of it meets setup and hold in all six sessions (+1.6 ps at SS, +2.7 ps at FF), with run 36's slew misses and every port buffered. A whole sign-off run of it was started in a session of its own and stopped after 4 h 15 min, with 16 checks passed (function, logic, frozen, grid, placement, macros, LVS and DRC) and the rest not yet reached: it needs about eight hours on this machine, longer than a session (run record *Whole sign-off run time*, section Whole run on the top's ECO level). The top is therefore not signed off.
+The bank's ECO passes a whole sign-off run (SIGNOFF PASS, 29 passed). The top's ECO level reads setup +0.3 ps at SS and hold +2.8 ps at FF at finish in the flow, as run 36 did, and sign-off's timing of it meets setup and hold in all six sessions (+1.6 ps at SS, +2.7 ps at FF), with run 36's slew misses and every port buffered. A whole sign-off run of it was started in a session of its own and stopped after 4 h 15 min, with 16 checks passed (function, logic, frozen, grid, placement, macros, LVS and DRC) and the rest not yet reached: it needs about eight hours on this machine, longer than a session (run record *Whole sign-off run time*, section Whole run on the top's ECO level). Run on their own, slack, power, levels, parasitics and corners pass, electrical fails only on the slew misses and ir only on the `tool:` item below, while routing, clocks, sdc, goals, constrained and exceptions have no verdict: their constraint audits run in series for some seven hours (same record, section Groups on their own). The top is therefore not signed off.
 
 A layout of the fix without an ECO (bank v9, top runs 37 to 39) left the top
 worse than before it and is not kept; its settings and the ECO's weak-driver
@@ -42,7 +42,7 @@ fit in a session.
 
 The top also misses the insertion-delay limit and both skew limits, and flat
 timing with the banks by instance reads its ports worse than the flow does;
-these stand as they were on run 36, the flat figures 0.2 ps worse. The clock
+these stand as they were on run 36, the flat figures 0.2 ps worse (an ECO trial that blocks a track beside every clock net reads 0.1 ps worse on hold and equal on setup, and is not in the hand-off). The clock
 was planned again (*Highworth-L1 design specification*, section Clock plan; review rows R6-1 to R6-12), and trials of each
 part are in the run record *Clock re-plan trials*. None of these is in the committed
 settings yet. The table gives each target against the last measured figure
