@@ -157,9 +157,10 @@ second run printed::
 
 Its routing check splits tile 17 into parts and reroutes each one after the
 other (12 markers in the third part, 03:31), and the fourth part waits for
-the audit's session. At 05:00 both functional audits were still running (2 h
-11 min and 1 h 28 min), and the shift audits were queued behind them, so
-routing, clocks, sdc, goals, constrained and exceptions have no verdict on
-the ECO level. They need a run of their own of about seven hours: 15 minutes
-of export, 2.3 hours of timing sessions and two audits of two hours or more
-each, in series.
+the audit's session. The first run's functional audit took 3 hours (02:49
+to 05:49), against more than 94 minutes on run 36, and its shift audit had
+just started when both runs were stopped at 05:54, with the second run's
+functional audit 2 h 21 min in. So routing, clocks, sdc, goals, constrained
+and exceptions have no verdict on the ECO level. They need a run of their
+own of about seven hours: 15 minutes of export, 2.3 hours of timing sessions
+and two audits of two to three hours each, in series.
