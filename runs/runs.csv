@@ -107,3 +107,4 @@ eco_ndr_clknet_1,l1_bank_eco,eco,0.6,,10.1,,0,,"ECO trial (blockages at the non-
 eco_ndr_clock_1,l1_bank_eco,eco,1.1,,10.1,,0,,"ECO trial (blockages at the non-default rule's spacing; every net of type CLOCK, gated branches too, 1 track, 59434 pieces): clock nets +0.27 fF, register clock mean +0.051 ps, reference register of the top's port budgets +0.072 ps; top flat -42.6 ps setup, -31.6 ps hold at SS, -60.6 ps hold at FF; best of the trials, not kept (its adoption redoes both levels' sign-off)"
 eco_ndr_clock_2,l1_bank_eco,eco,-6.9,,,,20,,"ECO trial (as eco_ndr_clock_1 with 2 tracks, 35525 pieces): the routed repairs end with 20 markers; not kept"
 eco_ndr_wide_trunk,l1_bank_eco,eco,-206.9,,6.6,,63,,"ECO trial (every CLOCK net 1 track, and 2 tracks beside clknet_0_clk clknet_1_* clknet_2_* with ECO_CLOCK_KEEPOUT_WIDE, 1424 + 59737 pieces): -206.9 ps setup after the ECO's route, and 63 markers still open in the router's tenth round of repair; stopped as not converging; not kept"
+eco_hold_wires_1,l1_bank_eco,eco,0.6,,10.1,,0,,"ECO trial (as eco_ndr_clock_1, and every net that keeps its wires held as special in the first route, 38119 nets, those within 1 um of a new cell free; flow/trials/eco_hold_wires.patch): 1096 nets with unchanged pins moved, against 992; top flat -43.1 ps setup, -32.1 ps hold at SS, -61.2 ps hold at FF; not kept"

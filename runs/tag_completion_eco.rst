@@ -382,5 +382,45 @@ hand-off: the top's sign-off groups of the ECO level were judged on the kept
 bank, and a new bank redoes both levels' sign-off. The flat rows in
 ``signoff/pending`` give both figures.
 
+Held wires
+----------
+
+The trials above still let the router move nets that the ECO does not
+change. Against bank v5, the best trial changed the wires of 1,415 nets: 423
+whose pins changed, 342 new ones, and 992 whose pins are as before. Among
+the last are ``fab_line[8]``, which now runs closer to ``clknet_1_0_0_clk``,
+and the trunk ``clknet_2_0_0_clk`` itself. The ECO's first route starts at
+-215 ps, so the repair rounds that follow resize and buffer cells near the
+tag pipeline and route again each time.
+
+We tried holding every other wire in the ECO's first route. Each net that
+keeps its wires is marked special there, so that the router takes them as
+fixed, and it is released before extraction. With every such net held, the
+router found no access point for five pins of the new AO22 cells (DRT-0073),
+so nets with a wire on M1 to M3 within 1 um of a new cell stay free. The
+patch is ``flow/trials/eco_hold_wires.patch`` (setting ``ECO_HOLD_WIRES``),
+run with the best trial's keep-out.
+
+.. list-table:: Held wires in the first route (bank, SS; top flat check)
+   :header-rows: 1
+
+   * - Trial
+     - Flow setup / hold, markers
+     - Nets moved with the same pins
+     - Top flat setup / hold SS / hold FF
+   * - Every clock net, 1 track, rule spacing (best)
+     - +1.1 / +10.1 ps, 0
+     - 992
+     - -42.6 / -31.6 / -60.6 ps
+   * - The same, with 38,119 nets held (2,950 near new cells free)
+     - +0.6 / +10.1 ps, 0
+     - 1,096
+     - -43.1 / -32.1 / -61.2 ps
+
+The first route ended clean, but the repair rounds moved more nets than
+before, and the flat figures are 0.5 ps worse than the best trial. The
+repairs, which the ECO needs to close setup, route through the flow's own
+repair command and are not held. The trial is not kept.
+
 .. image:: l1_bank_eco.png
    :alt: Bank v5 with the tag completion ECO after finish, drawn by the flow's picture step and scaled to 1,200 pixels
