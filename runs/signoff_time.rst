@@ -164,3 +164,42 @@ functional audit 2 h 21 min in. So routing, clocks, sdc, goals, constrained
 and exceptions have no verdict on the ECO level. They need a run of their
 own of about seven hours: 15 minutes of export, 2.3 hours of timing sessions
 and two audits of two to three hours each, in series.
+
+Whole run of 26 December
+------------------------
+
+A second whole run of ``highworth_l1_eco`` (``make
+signoff-run-highworth_l1_eco SIGNOFF_CORES=12``, with ``--record``) started
+at 07:52, first in its session and with nothing else running. It passed the
+same checks as the run before (lock, size, structure, design, equiv, bench,
+coverage, rtl, crossings, frozen, mutants and gatesim, the last at 3409 s),
+and it was stopped at 09:51, after two hours, since it could not end within
+the session.
+
+We sampled the memory of the largest processes once a minute. The gate-level
+benches compiled two models of 12 to 17 GB each between 08:02 and 08:30, and
+the machine went into swap at 08:07. The sign-off process held 13 GB at
+08:30, 26 GB once the ``frozen`` check had read the final DEF with its
+5,486,853 components (5.3 million of them fillers), and 25 to 42 GB from
+then on while it read the layout for its own checks. Swap reached 23 GB.
+
+.. list-table:: Sessions of the run of 26 December
+   :header-rows: 1
+
+   * - Session
+     - Start and end
+   * - Export
+     - 07:52 to 07:56
+   * - Survey of the placement
+     - 08:20 to 08:31
+   * - Grid, VDD
+     - 09:05 to 09:18
+   * - DRC windows, 111 of them
+     - from 09:28, still running at 09:51
+
+No extraction and no timing session had started by 09:51. On the run of 24
+December the first timing session started after 1 h 33 min, and the run had
+reached only its power analysis after 4 h 15 min, with both audits still to
+come. The groups that no run had judged were started on their own instead,
+at 09:52, in one run.
+
