@@ -370,16 +370,17 @@ Open items
      - ``make eco-check-flat-highworth_l1``; ``make check-flat-highworth_l1``
        on the rebuilt run 36
    * - Whole sign-off run of the top's ECO level
-     - stopped after 4 h 15 min with 16 checks passed (size, structure,
-       design, bench, equiv, coverage, rtl, gatesim, crossings, frozen,
-       mutants, grid, placement, macros, lvs, drc); it needs about eight
-       hours on this machine. On their own, slack, frozen, power, structure,
-       levels, parasitics and corners pass, electrical fails only on the
-       slew above and ir on the ``tool:`` item above; routing, clocks, sdc,
-       constrained, exceptions, goals and record have no verdict on the ECO
-       level, since their constraint audits alone run some seven hours in
-       series
-     - ``make signoff-run-highworth_l1_eco`` (stopped); ``signoff run
+     - two runs stopped, after 4 h 15 min with 16 checks passed (size,
+       structure, design, bench, equiv, coverage, rtl, gatesim, crossings,
+       frozen, mutants, grid, placement, macros, lvs, drc) and after 2 h
+       with the first 12 of them passed again; a whole run needs more than
+       eight hours on this machine. On their own, slack, frozen, power,
+       structure, levels, parasitics, corners, bench and size pass,
+       electrical fails only on the slew above and ir on the ``tool:`` item
+       above; routing, clocks, sdc, constrained, exceptions, goals and
+       record have no verdict on the ECO level, since the four that rest on
+       the constraint audits need some six hours in a run of their own
+     - ``make signoff-run-highworth_l1_eco`` (stopped twice); ``signoff run
        --only`` on those groups of the top's ECO level
 
 The clock misses its insertion delay and skew limits, as given under Clock

@@ -203,3 +203,55 @@ reached only its power analysis after 4 h 15 min, with both audits still to
 come. The groups that no run had judged were started on their own instead,
 at 09:52, in one run.
 
+Groups of 26 December
+---------------------
+
+Two runs with their own output folders took the groups that had no verdict
+on the ECO level. The first, ``--only
+routing,clocks,sdc,goals,constrained,exceptions -j 12``, started at 09:52.
+Alone on the machine its sign-off process held 8 to 10 GB, and it did not
+swap until the second run joined it. Its sessions:
+
+.. list-table:: Sessions of the groups run of 26 December
+   :header-rows: 1
+
+   * - Session
+     - Start and end
+   * - Export
+     - 09:51 to 09:54
+   * - Routing shapes
+     - 09:55 to 09:59
+   * - Extraction at SS
+     - 09:59 to 10:07
+   * - Timing, func SS / FF / TT
+     - 10:17 to 10:37 / 10:37 to 11:00 / 11:00 to 11:22
+   * - Timing, shift TT / SS / FF
+     - 11:26 to 11:49 / 11:49 to 12:10 / 12:14 to about 12:35
+   * - Constraint audit, shift mode
+     - from 12:37
+
+So even without swap a timing session of the top takes 20 to 23 minutes,
+and the six of them end some 2 h 45 min after the start. With two audits of
+1.5 to 2 hours each (run 30, run 36), the four groups that rest on the
+audits (``sdc``, ``constrained``, ``exceptions`` and ``clocks``) need about
+six hours from the start of a run of their own, which fits a session only
+when it starts first.
+
+The second run, ``--only routing,goals,bench,size -j 3``, started at 11:10
+for the groups that need no audit (``goals`` takes the bench's figures and
+the die area)::
+
+    PASS  size         2 of 2 items passed, 239 s
+    PASS  bench        15 of 15 items passed, 1182 s
+
+Its ``routing`` check reads the routed nets back from a DEF of its own and
+runs the router's rule check in strips across the die, each on a grid of
+gcells of its own size. With 2.43 um gcells the fourteen strips found 6 to
+138 markers each (corner spacing, end-of-line keep-out and spacing, metal
+spacing and minimum width on M2 to M6). The same check in plain OpenROAD on
+the sign-off export's database gives the same 113 markers in the sixth
+strip, 66 of them 2.0 um above an edge of the check's gcells. The
+place-and-route tool's own rule check on the flow's database gives none
+there, as its router did. The check then went on with 3 um
+gcells, whose strips found 5 to 18 markers.
+
