@@ -375,11 +375,12 @@ Open items
        frozen, mutants, grid, placement, macros, lvs, drc) and after 2 h
        with the first 12 of them passed again; a whole run needs more than
        eight hours on this machine. On their own, slack, frozen, power,
-       structure, levels, parasitics, corners, bench and size pass,
-       electrical fails only on the slew above and ir on the ``tool:`` item
-       above; routing, clocks, sdc, constrained, exceptions, goals and
+       structure, levels, parasitics, corners, routing, bench and size
+       pass, electrical fails only on the slew above and ir on the
+       ``tool:`` item above; clocks, sdc, constrained, exceptions, goals and
        record have no verdict on the ECO level, since the four that rest on
-       the constraint audits need some six hours in a run of their own
+       the constraint audits need a run of their own that starts first in a
+       session
      - ``make signoff-run-highworth_l1_eco`` (stopped twice); ``signoff run
        --only`` on those groups of the top's ECO level
 

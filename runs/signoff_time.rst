@@ -228,14 +228,17 @@ swap until the second run joined it. Its sessions:
    * - Timing, shift TT / SS / FF
      - 11:26 to 11:49 / 11:49 to 12:10 / 12:14 to about 12:35
    * - Constraint audit, shift mode
-     - from 12:37
+     - 12:37 to 13:37, stopped
 
 So even without swap a timing session of the top takes 20 to 23 minutes,
-and the six of them end some 2 h 45 min after the start. With two audits of
-1.5 to 2 hours each (run 30, run 36), the four groups that rest on the
-audits (``sdc``, ``constrained``, ``exceptions`` and ``clocks``) need about
-six hours from the start of a run of their own, which fits a session only
-when it starts first.
+and the six of them end some 2 h 45 min after the start. In its first hour
+the shift mode's audit timed 1,549 of the top's 3,491 ports once, before the
+path exceptions, with the second pass and the functional mode's audit still
+to come. The run was stopped at 13:37, since it could not end within the
+session. The four groups that rest on the audits (``sdc``, ``constrained``,
+``exceptions`` and ``clocks``) need a run of their own that starts first in
+a session: 2 h 45 min of timing sessions and two audits of 1.5 hours (run 36)
+or more each.
 
 The second run, ``--only routing,goals,bench,size -j 3``, started at 11:10
 for the groups that need no audit (``goals`` takes the bench's figures and
@@ -253,5 +256,14 @@ the sign-off export's database gives the same 113 markers in the sixth
 strip, 66 of them 2.0 um above an edge of the check's gcells. The
 place-and-route tool's own rule check on the flow's database gives none
 there, as its router did. The check then went on with 3 um
-gcells, whose strips found 5 to 18 markers.
+gcells, whose strips found 0 to 84 markers, and passed::
+
+    PASS  routing      6 of 6 items passed, 8227 s
+          note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    ERROR goals        3 of 4 items passed, 0 s
+          error die_area_um2: this run measured no figure die_area_um2; it has bench_acquire_cycles, ...
+
+``goals`` judged the three bench figures (72 acquire cycles, 9 cycles of
+load-hit latency, 128 bytes a cycle), but the die area comes from the
+``placement`` check, which that run left out.
 

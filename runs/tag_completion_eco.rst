@@ -204,10 +204,11 @@ again with goals, and beside constrained and exceptions in a run of their
 own, it passed parasitics (3 of 3) and corners (11 of 11); the others were
 still in their constraint audits when the runs were stopped (run record
 *Whole sign-off run time*, section Groups on their own). A second whole run
-was stopped after two hours. Of the groups run on their own after it, bench
-(15 of 15) and size (2 of 2) pass; routing, clocks, sdc, goals, constrained
-and exceptions were still running at the time of writing (same record,
-sections Whole run of 26 December and Groups of 26 December).
+was stopped after two hours. Of the groups run on their own after it,
+routing (6 of 6), bench (15 of 15) and size (2 of 2) pass; clocks, sdc,
+constrained and exceptions were still in the shift mode's audit when that
+run was stopped (same record, sections Whole run of 26 December and Groups
+of 26 December).
 
 .. list-table:: The ECO layout against the layout before the mend
    :header-rows: 1
