@@ -375,9 +375,9 @@ Open items
        frozen, mutants, grid, placement, macros, lvs, drc) and after 2 h
        with the first 12 of them passed again; a whole run needs more than
        eight hours on this machine. On their own, slack, frozen, power,
-       structure, levels, parasitics, corners, routing, bench and size
-       pass, electrical fails only on the slew above and ir on the
-       ``tool:`` item above; clocks, sdc, constrained, exceptions, goals and
+       structure, levels, parasitics, corners, routing, placement, goals,
+       bench and size pass, electrical fails only on the slew above and ir
+       on the ``tool:`` item above; clocks, sdc, constrained, exceptions and
        record have no verdict on the ECO level, since the four that rest on
        the constraint audits need a run of their own that starts first in a
        session

@@ -265,5 +265,17 @@ gcells, whose strips found 0 to 84 markers, and passed::
 
 ``goals`` judged the three bench figures (72 acquire cycles, 9 cycles of
 load-hit latency, 128 bytes a cycle), but the die area comes from the
-``placement`` check, which that run left out.
+``placement`` check, which that run left out. A third run, ``--only
+goals,placement,bench,size -j 8``, started at 13:37 once the audit run was
+stopped::
+
+    PASS  size         2 of 2 items passed, 276 s
+    PASS  placement    4 of 4 items passed, 700 s
+    PASS  bench        15 of 15 items passed, 1137 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: ... die_area_um2=4.4352e+05 core_area_um2=4.3763e+05 cell_area_um2=30310
+
+So on the ECO level only ``clocks``, ``sdc``, ``constrained`` and
+``exceptions`` have no verdict, besides ``record``, which compares a whole
+run's figures.
 

@@ -205,7 +205,8 @@ own, it passed parasitics (3 of 3) and corners (11 of 11); the others were
 still in their constraint audits when the runs were stopped (run record
 *Whole sign-off run time*, section Groups on their own). A second whole run
 was stopped after two hours. Of the groups run on their own after it,
-routing (6 of 6), bench (15 of 15) and size (2 of 2) pass; clocks, sdc,
+routing (6 of 6), placement (4 of 4), goals (4 of 4), bench (15 of 15) and
+size (2 of 2) pass; clocks, sdc,
 constrained and exceptions were still in the shift mode's audit when that
 run was stopped (same record, sections Whole run of 26 December and Groups
 of 26 December).

@@ -24,7 +24,7 @@ write-data pins of the tag macros on bank v5's routed database, whose
 netlist is proved equal to the patched RTL, and leaves the top's own layout
 as it is (run record *Tag completion ECO on bank v5 and top run 36*). The ECO levels `l1_bank_eco` and
 `highworth_l1_eco` are the design that is handed off and signed off.
-The bank's ECO passes a whole sign-off run (SIGNOFF PASS, 29 passed). The top's ECO level reads setup +0.3 ps at SS and hold +2.8 ps at FF at finish in the flow, as run 36 did, and sign-off's timing of it meets setup and hold in all six sessions (+1.6 ps at SS, +2.7 ps at FF), with run 36's slew misses and every port buffered. No whole sign-off run of it fits a session on this machine. Two were stopped, after 4 h 15 min and after 2 h, with 16 checks passed (function, logic, frozen, grid, placement, macros, LVS and DRC), since the sign-off process runs the top's large sessions one at a time and swaps once it has read the filled layout (run record *Whole sign-off run time*). Run on their own, slack, power, levels, parasitics, corners, routing, bench and size pass, electrical fails only on the slew misses and ir only on the `tool:` item below. Clocks, sdc, constrained and exceptions have no verdict yet: they rest on two constraint audits that come after six timing sessions of some 20 minutes each, so they need a run of their own that starts first in a session (same record, section Groups of 26 December). The top is therefore not signed off.
+The bank's ECO passes a whole sign-off run (SIGNOFF PASS, 29 passed). The top's ECO level reads setup +0.3 ps at SS and hold +2.8 ps at FF at finish in the flow, as run 36 did, and sign-off's timing of it meets setup and hold in all six sessions (+1.6 ps at SS, +2.7 ps at FF), with run 36's slew misses and every port buffered. No whole sign-off run of it fits a session on this machine. Two were stopped, after 4 h 15 min with 16 checks passed (function, logic, frozen, grid, placement, macros, LVS and DRC) and after 2 h with 12 of them passed again, since the sign-off process runs the top's large sessions one at a time and swaps once it has read the filled layout (run record *Whole sign-off run time*). Run on their own, slack, power, levels, parasitics, corners, routing, placement, goals, bench and size pass, electrical fails only on the slew misses and ir only on the `tool:` item below. Clocks, sdc, constrained and exceptions have no verdict yet: they rest on two constraint audits that come after six timing sessions of some 20 minutes each, so they need a run of their own that starts first in a session (same record, section Groups of 26 December). The top is therefore not signed off.
 
 A layout of the fix without an ECO (bank v9, top runs 37 to 39) left the top
 worse than before it and is not kept; its settings and the ECO's weak-driver
