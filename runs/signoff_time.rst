@@ -206,7 +206,7 @@ at 09:52, in one run.
 Groups of 26 December
 ---------------------
 
-Two runs with their own output folders took the groups that had no verdict
+Three runs with their own output folders took the groups that had no verdict
 on the ECO level. The first, ``--only
 routing,clocks,sdc,goals,constrained,exceptions -j 12``, started at 09:52.
 Alone on the machine its sign-off process held 8 to 10 GB, and it did not
